@@ -209,7 +209,7 @@ ci-synth-top:
 	$(MAKE) LEVEL=lz_cluster synth
 
 $(BLOCK_VIEWS): FORCE
-	$(MAKE) LEVEL=$(notdir $(@D:/views=)) views
+	$(MAKE) LEVEL=$(notdir $(@D:/views=)) VIEW_SOURCE=final views
 
 # every level to GDS in order, the engine's routed views first (the top reads them), each level's sign-off run,
 # then the own checks; a level whose stage fails stops the target there

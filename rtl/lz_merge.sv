@@ -67,8 +67,11 @@ module lz_merge (
   logic [3:0]   tag_pointer;
   (* keep *)
   logic [3:0]   tag_index;
+  logic [15:0]  tag_quarter [4];
+  logic [1:0]   tag_quarter_index;
   logic [15:0]  tag_read;
   logic [15:0]  tag_east;
+  logic [2:0]   block_age;
 
   logic         raw;
   logic [8:0]   words;
@@ -165,16 +168,42 @@ module lz_merge (
 
   // the table is read from a local copy of the block number, kept apart from
   // merge_block, which synthesis would otherwise share with the west-bound
-  // events, and the word is registered twice on its way east; the block number changes at least
-  // four cycles before the tag is taken, and a tag is written thousands of
-  // cycles before its block's outcome
+  // events. The read is split in two registered four-way selections, since
+  // the table lies where the tags arrive and a single sixteen-way read
+  // crossed the array twice, then the word is registered once more on its
+  // way east: four stages from the block number to tag_east. The block
+  // number is stable for four cycles before the tag is taken (three settle
+  // cycles and the outcome cycle, asserted below), and a tag is written at
+  // least 128 cycles (a block's ingress) before its block's outcome
   always_ff @(posedge clk) begin
     tag_index <= block;
   end
 
   always_ff @(posedge clk) begin
-    tag_read <= tag_table[tag_index];
+    for (int q = 0; q < 4; q++) begin
+      tag_quarter[q] <= tag_table[{2'(q), tag_index[1:0]}];
+    end
+    tag_quarter_index <= tag_index[3:2];
+    tag_read <= tag_quarter[tag_quarter_index];
     tag_east <= tag_read;
+  end
+
+  // cycles since the block number last changed, saturating at seven, for
+  // the assertion only
+  always_ff @(posedge clk) begin
+    if (reset || finish) begin
+      block_age <= '0;
+    end else if (block_age != 3'd7) begin
+      block_age <= block_age + 3'd1;
+    end
+  end
+
+  // tag_east reflects the block number four registers back
+  always_ff @(posedge clk) begin
+    if (!reset && outcome_taken) begin
+      assert (block_age >= 3'd4)
+        else $error("lz_merge: tag taken %0d cycles after the block number changed", block_age);
+    end
   end
 
   // outcome of the selected engine, registered at the merge's input since
