@@ -49,3 +49,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "the engine has no reset synchronizer for test_mode to bypass, and keeps the port so that every partition has the same test interface"
+
+[[fault]]
+name = "scan_enable_open"
+build = "python3 checks/faults/plant.py scan_enable build/lz_engine/final.v"
+command = "make check-scan-lz_engine CHECK_THREADS=4"
+says = "the simulation disagrees with the netlist"
+needs = ["build/lz_engine/final.v"]
+
+[[fault]]
+name = "stat_raw_unreset"
+patch = "checks/faults/unreset_stat_raw.patch"
+command = "make check-reset-lz_engine"
+says = "FAIL stat_raw: unknown"
+needs = ["build/lz_engine/synth.v"]
+
+[[fault]]
+name = "route_wns_missing"
+build = "python3 checks/faults/plant.py stage_report build/lz_engine/reports/route.rpt"
+command = "make check-margins-lz_engine"
+says = "route.rpt has 0 setup_wns_ps lines"
+
+[[fault]]
+name = "clock_delay_cell"
+build = "python3 checks/faults/plant.py delay_cell build/lz_engine/final.v"
+command = "make check-cells-lz_engine"
+says = "1 not named hold* by hold repair"
+needs = ["build/lz_engine/final.v", "build/lz_engine/synth.v"]
