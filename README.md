@@ -75,7 +75,7 @@ The test command, as CI runs it:
 
     bash .ci/run
 
-It installs what it needs, runs `signoff run --only lock,design,bench,mutants` at both levels,
+It installs what it needs, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 takes `lz_engine` through global placement (`make ci-place`), runs `signoff run --early` on the
 placed engine and on the top's synthesized netlist, and holds the placed engine to the floorplan
 and scan targets (`flow/check_floorplan.py`). It prints `N passed, N failed` and takes about 16
