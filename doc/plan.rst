@@ -154,23 +154,21 @@ over the core of the routed partition:
    A_\mathrm{partition} = \frac{1.3\,A_\mathrm{synth} + 3652\ \mathrm{um^2}}{0.53}
 
 The first estimate took about 3,000 um2 of synthesized cells for 24,000 cells (0.125 um2 a cell),
-which gives (3,900 + 3,652) / 0.53 = 14,250 um2, about 115 x 124 um. The first synthesis of the
-partition, with ``MATCH_BYTES`` at 16, gave 18,790 cells with 2,348 um2 of standard cells, of
-which 3,730 are flip-flops, so the core needs (1.3 x 2,348 + 3,652) / 0.53 = 12,650 um2. Its
-height is set by the output buffer standing over a hash bank, 84 + 33.6 um with halos and rows,
-and its width by the area, on the 1.728 um grid that keeps the pins on the top's tracks:
+which gives (3,900 + 3,652) / 0.53 = 14,250 um2, about 115 x 124 um. ``MATCH_BYTES`` was set to
+24 by trial synthesis (16,025, 18,374 and 21,729 cells at 8, 16 and 24 bytes). The 24-byte
+synthesis has 2,687 um2 of standard cells, so the core needs (1.3 x 2,687 + 3,652) / 0.53 =
+13,481 um2. Its height is set by the output buffer standing over a hash bank, 84 + 33.6 um with
+halos and rows, and its width by the area, on the 1.728 um grid that keeps the pins on the top's
+tracks:
 
 ==========================  ==========================  ============
 Partition                   Size                        Area
 ==========================  ==========================  ============
-core                        104.976 x 122.04 um         12,811 um2
-die, with 1.08 um margins   107.136 x 124.2 um          13,306 um2
+core                        111.888 x 122.04 um         13,655 um2
+die, with 1.08 um margins   114.048 x 124.2 um          14,164 um2
 ==========================  ==========================  ============
 
-The core is 1.3% larger than the rule asks, so the 1.3 x estimate lands at 52.3%. The first
-placement at 16 bytes, with scan flops, taps and repair but before the clock tree, stands at
-50.1%. The wider compare of 24 bytes adds about 2,900 cells, so the outline has to be sized
-again by the same rule from the 24-byte synthesis before RTL freeze, which fixes it.
+The routed partition stands at 52.8% (sign-off run on 3987884).
 
 
 Floorplan
@@ -187,17 +185,17 @@ last column.
 =====================  ============================================  ===============  =================
 Region                 Derivation                                    First estimate   From the abstract
 =====================  ============================================  ===============  =================
-partition              (1.3 x synthesized area + 3,652 um2) / 0.53   115 x 124 um     107.136 x 124.2 um
-column pitch           partition width + 10 um channel               125 um           117.504 um
-partition array        3 column pitches + 1 width, 2 heights + 10    490 x 258 um     459.648 x 258.66 um
+partition              (1.3 x synthesized area + 3,652 um2) / 0.53   115 x 124 um     114.048 x 124.2 um
+column pitch           partition width + 10 um channel               125 um           124.416 um
+partition array        3 column pitches + 1 width, 2 heights + 10    490 x 258 um     487.296 x 258.66 um
 north and south bands  two lanes, one return bus, control            28 um            28.08 um
 west band              staging banks, ingress, arbiter, APB, resets  110 um           110.016 um
 east band              merge and egress                              32 um            32.256 um
-die                    west band + array + east band, bands + array  632 x 314 um     601.92 x 314.82 um
+die                    west band + array + east band, bands + array  632 x 314 um     629.568 x 314.82 um
 =====================  ============================================  ===============  =================
 
 The channels come out at 10.368 um between columns and 10.26 um between the rows, and the die
-ratio at 1.91.
+ratio at 2.0.
 
 Ingress and APB pins are on the west edge, egress pins on the east edge, and the core clock
 enters at the south-west corner. The west band holds the twelve staging banks (16.72 x 84 um) in
@@ -337,8 +335,8 @@ M7 straps over the whole die, which land on the partition M6 pins and on the top
 straps, and an M8 and M9 mesh fed from bumps on M9. The bump pattern is the package's power feed.
 Bumps of one net are 50 um apart in a column, VDD and VSS columns alternate 25 um apart, and the VSS
 columns are shifted 25 um north, so the nearest neighbours of every bump are of the other net.
-Each column stands on an M9 strap of its own net. On the 601.92 x 314.82 um die this gives 24
-columns of 6 bumps, 72 for each net, with the pads 10 um square and at least 12 um from the die
+Each column stands on an M9 strap of its own net. On the 629.568 x 314.82 um die this gives 25
+columns of 6 bumps, 78 for VDD and 72 for VSS, with the pads 10 um square and at least 12 um from the die
 edge.
 
 The specification's static drop limit of 3% per rail is shared between the levels, because their
