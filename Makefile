@@ -47,7 +47,13 @@ export MIN_CLOCK_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_SE
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 TECH_FILES = $(TECH_DIR)/cells.tcl flow/tech/rc.tcl flow/scripts/open.tcl
 BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD_DIR)/$(block)/views/$(block).lef)
-LEVEL_FILES = flow/$(LEVEL).mk $(wildcard $(LEVEL_DIR)/*.tcl)
+# a level's scripts count from the floorplan on, except the hooks of later stages, which count from their own
+GLOBAL_PLACE_HOOK_FILES ?=
+PLACE_HOOK_FILES ?=
+CTS_HOOK_FILES ?=
+ROUTE_HOOK_FILES ?=
+STAGE_HOOK_FILES = $(GLOBAL_PLACE_HOOK_FILES) $(PLACE_HOOK_FILES) $(CTS_HOOK_FILES) $(ROUTE_HOOK_FILES)
+LEVEL_FILES = $(filter-out $(STAGE_HOOK_FILES),flow/$(LEVEL).mk $(wildcard $(LEVEL_DIR)/*.tcl))
 
 .PHONY: help tech rc synth floorplan pdn global_place place cts route finish gds views image ci-place ci-synth-top signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -129,7 +135,7 @@ $(RESULT_DIR)/pdn.odb: $(RESULT_DIR)/pdn.key
 
 global_place: $(RESULT_DIR)/global_place.odb
 
-$(RESULT_DIR)/global_place.key: $(RESULT_DIR)/pdn.odb $(SDC_FILES) flow/scripts/global_place.tcl $(TECH_FILES) FORCE
+$(RESULT_DIR)/global_place.key: $(RESULT_DIR)/pdn.odb $(SDC_FILES) flow/scripts/global_place.tcl $(TECH_FILES) $(GLOBAL_PLACE_HOOK_FILES) FORCE
 	$(call key,$(PLACE_DENSITY) $(SCAN_ENABLE) $(SCAN_IN) $(SCAN_OUT) $(SCAN_CHAINS) $(SCAN_FIRST) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(RESULT_DIR)/global_place.odb: $(RESULT_DIR)/global_place.key
@@ -137,7 +143,7 @@ $(RESULT_DIR)/global_place.odb: $(RESULT_DIR)/global_place.key
 
 place: $(RESULT_DIR)/place.odb
 
-$(RESULT_DIR)/place.key: $(RESULT_DIR)/global_place.odb $(SDC_FILES) flow/scripts/place.tcl $(TECH_FILES) FORCE
+$(RESULT_DIR)/place.key: $(RESULT_DIR)/global_place.odb $(SDC_FILES) flow/scripts/place.tcl $(TECH_FILES) $(PLACE_HOOK_FILES) FORCE
 	$(call key,$(PLACE_SETUP_MARGIN) $(SLVT_REPAIR) $(SLVT_CAP))
 
 $(RESULT_DIR)/place.odb: $(RESULT_DIR)/place.key
@@ -145,15 +151,15 @@ $(RESULT_DIR)/place.odb: $(RESULT_DIR)/place.key
 
 cts: $(RESULT_DIR)/cts.odb
 
-$(RESULT_DIR)/cts.key: $(RESULT_DIR)/place.odb $(SDC_FILES) flow/scripts/cts.tcl flow/scripts/report.tcl $(TECH_FILES) FORCE
-	$(call key,$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MEMORY_BUFFER) $(CTS_CLOCK_PORT) $(CTS_CLOCK_GATE) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN))
+$(RESULT_DIR)/cts.key: $(RESULT_DIR)/place.odb $(SDC_FILES) flow/scripts/cts.tcl flow/scripts/report.tcl $(TECH_FILES) $(CTS_HOOK_FILES) FORCE
+	$(call key,$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MEMORY_BUFFER) $(CTS_CLOCK_PORT) $(CTS_CLOCK_GATE) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_TOLERANCE))
 
 $(RESULT_DIR)/cts.odb: $(RESULT_DIR)/cts.key
 	$(call run,cts,env CORNERS="ss ff" $(OPENROAD) flow/scripts/cts.tcl)
 
 route: $(RESULT_DIR)/route.odb
 
-$(RESULT_DIR)/route.key: $(RESULT_DIR)/cts.odb $(SDC_FILES) flow/scripts/route.tcl flow/scripts/report.tcl flow/scripts/shift_paths.tcl $(TECH_FILES) FORCE
+$(RESULT_DIR)/route.key: $(RESULT_DIR)/cts.odb $(SDC_FILES) flow/scripts/route.tcl flow/scripts/report.tcl flow/scripts/shift_paths.tcl $(TECH_FILES) $(ROUTE_HOOK_FILES) FORCE
 	$(call key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_START_SLACK) $(ROUTE_THREADS) $(HOLD_MARGIN))
 
 # detailed routing runs on its own fixed thread count
@@ -177,12 +183,13 @@ gds: $(RESULT_DIR)/final.gds
 $(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_DIR)/cells.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(RESULT_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(BLOCK_VIEWS))
 
-# the memories have no layout and stay black boxes in the GDS
-$(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def $(RESULT_DIR)/klayout.lyt
+# the memories have no layout and stay black boxes in the GDS; a level with partitions merges their GDS
+BLOCK_GDS = $(foreach block,$(BLOCKS),$(BUILD_DIR)/$(block)/final.gds)
+$(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def $(RESULT_DIR)/klayout.lyt $(BLOCK_GDS)
 	$(call run,gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(RESULT_DIR)/final.def \
-	  -rd in_files="$(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" -rd seal_file= \
+	  -rd in_files="$(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(abspath $(BLOCK_GDS))" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(RESULT_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 image: $(RESULT_DIR)/$(VIEW_SOURCE).png

@@ -40,7 +40,8 @@ export SCAN_FIRST = 64
 # stage hooks: supply pins at the bumps once the grid is built, and the
 # clock trunk with its H-tree built and fixed ahead of global placement
 export PDN_POST_TCL = flow/lz_cluster/bump_pins.tcl
-export GLOBAL_PLACE_PRE_TCL = flow/lz_cluster/clock_trunk.tcl
+export GLOBAL_PLACE_PRE_TCL = flow/lz_cluster/global_place_pre.tcl
+GLOBAL_PLACE_HOOK_FILES = $(GLOBAL_PLACE_PRE_TCL) flow/lz_cluster/clock_trunk.tcl flow/lz_cluster/fences.tcl
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_REPEATER_DISTANCE = 200
 
@@ -50,8 +51,22 @@ SLVT_REPAIR = 0
 SLVT_CAP = 0.25
 
 # functional timing and the trunk latency, reported on the placed database
+export PLACE_PRE_TCL = flow/lz_cluster/fences_release.tcl
 export PLACE_REPORT_TCL = flow/lz_cluster/place_report.tcl
+PLACE_HOOK_FILES = $(PLACE_PRE_TCL) $(PLACE_REPORT_TCL) flow/lz_cluster/trunk_latency.tcl
 
 # routing: signals up to M7, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree: a tree below each band's branch only, balanced to the partitions' mean sink arrival
+export CTS_PRE_TCL = flow/lz_cluster/clock_branches.tcl
+export CTS_POST_TCL = flow/lz_cluster/clock_balance.tcl
+CTS_HOOK_FILES = $(CTS_PRE_TCL) $(CTS_POST_TCL)
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
+export CLOCK_BALANCE_TOLERANCE = 8
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_SL
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 40

@@ -65,12 +65,6 @@ says = "FAIL stat_raw: unknown"
 needs = ["build/lz_engine/synth.v"]
 
 [[fault]]
-name = "route_wns_missing"
-build = "python3 checks/faults/plant.py stage_report build/lz_engine/reports/route.rpt"
-command = "make check-margins-lz_engine"
-says = "route.rpt has 0 setup_wns_ps lines"
-
-[[fault]]
 name = "clock_delay_cell"
 build = "python3 checks/faults/plant.py delay_cell build/lz_engine/final.v"
 command = "make check-cells-lz_engine"

@@ -44,6 +44,10 @@ set cluster_args {}
 if {$::env(CTS_CLUSTER_SIZE) ne ""} {
   lappend cluster_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 }
+# a level with its own trunk names the nets below it, and only those get a tree
+if {[info exists ::clock_tree_nets]} {
+  lappend cluster_args -clk_nets $::clock_tree_nets
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable {*}$cluster_args -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -76,7 +80,9 @@ puts "clock gate repeaters removed: [llength $repeaters]"
 set clock_port [$block findBTerm $::env(CTS_CLOCK_PORT)]
 set port_box [$clock_port getBBox]
 foreach iterm [[$clock_port getNet] getITerms] {
-  [$iterm getInst] setLocation [$port_box xMin] [$port_box yMax]
+  if {![[$iterm getInst] isFixed]} {
+    [$iterm getInst] setLocation [$port_box xMin] [$port_box yMax]
+  }
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]

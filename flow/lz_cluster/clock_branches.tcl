@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] outline.tcl]
+
+# The top's registers and banks hang on one tap at the H-tree root until now. They are split
+# into the west band, the east band and the north and south bands, each fed from the root by a
+# branch of two buffers like the H-tree's fork and leaf, and the tree builder then builds a tree
+# below each branch's tap only.
+set block [ord::get_db_block]
+set engine_master [[ord::get_db] findMaster lz_engine]
+set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
+set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
+set outline [cluster_outline $engine_width $engine_height]
+set array_x [dict get $outline array_x]
+set array_east [expr {$array_x + 3 * [dict get $outline column_pitch] + $engine_width}]
+set south_edge [dict get $outline south_row_y]
+set north_edge [expr {[dict get $outline north_row_y] + $engine_height}]
+
+set top_tap [$block findInst clock_top_tap]
+set root [$block findInst clock_root]
+if {$top_tap eq "NULL" || $root eq "NULL"} {
+  error "no clock_top_tap or clock_root from the trunk"
+}
+set top_net [[$top_tap findITerm Y] getNet]
+set root_net [[$root findITerm Y] getNet]
+lassign [$root getLocation] root_x root_y
+set root_x [ord::dbu_to_microns $root_x]
+set root_y [ord::dbu_to_microns $root_y]
+
+proc sink_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# sinks by region; the few in the channels go to the nearer band
+set regions {west east north south}
+foreach region $regions {
+  set region_sinks($region) {}
+}
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [sink_location $iterm] x y
+  if {$x < $array_x} {
+    set region west
+  } elseif {$x > $array_east} {
+    set region east
+  } elseif {$y > ($south_edge + $north_edge) / 2.0} {
+    set region north
+  } else {
+    set region south
+  }
+  lappend region_sinks($region) $iterm
+}
+
+# each branch starts with a buffer beside the root, so that the root's net stays as short as the
+# H-tree's, and its wire runs to a tap at the centre of its sinks. The west band's branch starts
+# one repeater earlier, beside the trunk's last repeater, because its sinks are the farthest from
+# the root and its tree the largest; the first placement read it 50 ps late from the root.
+set trunk_net [[$root findITerm A] getNet]
+set trunk_last [lindex [lmap iterm [$trunk_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+lassign [$trunk_last getLocation] trunk_x trunk_y
+set trunk_x [ord::dbu_to_microns $trunk_x]
+set trunk_y [ord::dbu_to_microns $trunk_y]
+set branch_start(west) [list [expr {$trunk_x - 3.0}] $trunk_y $trunk_net]
+set branch_start(east) [list [expr {$root_x + 6.0}] $root_y $root_net]
+set branch_start(north) [list [expr {$root_x - 3.0}] $root_y $root_net]
+set branch_start(south) [list [expr {$root_x + 3.0}] $root_y $root_net]
+
+set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+proc branch_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# the trunk's nets are held against repair; the two that feed branches take them first
+$root_net setDoNotTouch 0
+$trunk_net setDoNotTouch 0
+set ndr [$block findNonDefaultRule clock_trunk]
+set ::clock_tree_nets {}
+foreach region $regions {
+  if {[llength $region_sinks($region)] == 0} {
+    error "no top clock sinks in the $region region"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $region_sinks($region) {
+    lassign [sink_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $region_sinks($region)]
+  lassign $branch_start($region) start_x start_y source_net
+  set branch_net [branch_buffer clock_branch_$region $master $start_x $start_y $source_net]
+  set tap_net [branch_buffer clock_tap_$region $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $branch_net]
+  foreach iterm $region_sinks($region) {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  if {$ndr ne "NULL"} {
+    $branch_net setNonDefaultRule $ndr
+  }
+  lappend ::clock_tree_nets [$tap_net getName]
+  puts [format "clock branch %s: %d sinks, tap at (%.1f, %.1f)" $region $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# the apb clock gets a tree of its own from its port
+set apb_clock [$block findBTerm pclk]
+if {$apb_clock eq "NULL"} {
+  error "no pclk port"
+}
+lappend ::clock_tree_nets [[$apb_clock getNet] getName]
+
+# the single tap is left without loads
+odb::dbInst_destroy $top_tap
+odb::dbNet_destroy $top_net
+$root_net setDoNotTouch 1
+$trunk_net setDoNotTouch 1
