@@ -186,6 +186,63 @@ One group is left: ``merge.tag_index -> merge.tag_read`` at -240.6 ps over 9 end
 16-entry table is written from the event pipe and placed between the west and east bands, so the
 read selects across it. A read register placed with the table, or the table moved into the east
 band by a placement region, is the next change. The floorplan check passes every item on this
-database. The picture above is from the ad2478a database, whose floorplan is the same.
+database.
+
+Split tag read and placement boxes
+----------------------------------
+
+The tag table read was split into two registered four-way selections (8382fab), with an RTL
+assertion that the block number is stable for the four register stages before the tag is taken.
+Placed alone, this moved nothing: the placer spread the table's 256 registers over the whole die
+(x from 1.5 to 626 um) and the group stayed at -233.2 ps. A later placement of the same RTL also
+spread the merge's lane tap registers over the array, and the tap select from the arbiter in the
+west band reached them at -534.3 ps.
+
+OpenROAD's placement regions diverged on this level (GPL-0304). The flow instead sets out the
+registers of four groups in small boxes ahead of global placement and holds them there, and the
+gates between them follow by their wires; the place stage releases them for repair and
+legalization (flow/lz_cluster/fences.tcl, de0d21e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Box
+   * - tag table, its write registers and both read stages
+     - 359
+     - east band, 50 to 100 um north of the centre channel
+   * - lane tap, band stage
+     - 129
+     - north band, 70 to 150 um east of the array's west edge
+   * - lane tap, middle stage
+     - 129
+     - north band, 290 to 370 um east of the array's west edge
+   * - core reset synchronizer and stretcher
+     - 8
+     - centre channel, 20 to 50 um west of the array's middle
+
+The reset synchronizer moved from the west band to the centre channel, because the stretcher's
+next state drops ``s_axis_tready`` and ``m_axis_tvalid`` in the same cycle at both ends of the
+die. From the west band it read -73.7 ps at the egress. Placed through make at de0d21e on the
+engine's routed views:
+
+::
+
+   func_setup_wns_ps -15.2
+   func_setup_tns_ps -26.6
+   func_hold_wns_ps -8.9
+   func_failing_groups 2
+        -15.2 ps      1  allocator.reset -> allocator.reset
+        -11.3 ps      1  allocator.reset -> s_axis_tready
+   partition_clock_latency_ps 276.2
+   pass scan.length: 10 chains, longest 604 flops, limit 700
+   lz_cluster: all passed
+
+Functional setup at SS is within the -47 ps target. The two endpoints left start at the core
+reset register, which synthesis named ``allocator.reset``. The flow's own figure, with
+``scan_en`` and ``test_mode`` free, is -321.0 ps on paths through the reset bypass, which no
+sign-off mode times at speed. The synthesized top has 25,466 cells, the placed one 32,119 (taps
+aside), over 135,282 um2 with the engines and banks (69%).
 
 .. image:: lz_cluster_place.png

@@ -208,6 +208,16 @@ Area is standard cells, taps and macros over the core.
      - not run
      - 31,027
      - 134,999 (69.0)
+   * - lz_cluster
+     - de0d21e
+     - placement, functional
+     - -15.2
+     - -27
+     - -8.9
+     - not run
+     - not run
+     - 32,119
+     - 135,282 (69.0)
 
 Records:
 
