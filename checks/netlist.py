@@ -317,24 +317,12 @@ def load(paths, top, root):
     return modules
 
 
-def simulation_copy(source, target, rename_flops=False):
-    """A copy with regular-Vt cell names, which the kit models carry, and optionally plain scan flop
-    names that an SDF can reach. Returns {new name: cell} of the renamed flops."""
+def simulation_copy(source, target):
+    """A copy with regular-Vt cell names, which the kit models carry."""
     if not os.path.isfile(source):
         raise NetlistError(f"no netlist {source}")
     with open(source) as stream:
         text = stream.read()
     text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text)
-    renamed = {}
-
-    def rename(match):
-        name = f"scan_flop_{len(renamed)}"
-        renamed[name] = match.group(2)
-        return f"{match.group(1)}{match.group(2)}{match.group(3)}{name}{match.group(5)}"
-
-    if rename_flops:
-        pattern = re.compile(r"^(\s*)(SDF[HL]\w*_ASAP7_75t_R)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()", re.M)
-        text = pattern.sub(rename, text)
     with open(target, "w") as stream:
         stream.write(text)
-    return renamed
