@@ -19,6 +19,24 @@ if {[catch {
     error "no clock pin of $::env(CLOCK_NAME)"
   }
 
+  # a block copy with fewer sinks, or a register that no clock reaches, would drop out of the figures
+  set names [lmap pin $sinks {get_full_name $pin}]
+  set copies {}
+  foreach block $blocks {
+    set inside [llength [lsearch -all -glob $names "[get_full_name $block]/*"]]
+    lappend copies [get_full_name $block] $inside
+  }
+  set most [tcl::mathfunc::max {*}[dict values $copies]]
+  dict for {name inside} $copies {
+    if {$inside < $most} {
+      error "$name has $inside sinks on $::env(CLOCK_NAME), against $most in another copy"
+    }
+  }
+  set unclocked [expr {[llength [all_registers -clock_pins]] - [llength [all_registers -clock [all_clocks] -clock_pins]]}]
+  if {$unclocked} {
+    error "$unclocked register clock pins have no clock"
+  }
+
   # each arrival midway between early and late, which takes out the symmetric derates
   set latest -1e30
   set earliest 1e30

@@ -8,6 +8,15 @@ proc input_file {name} {
   return $::env($name)
 }
 
+# with_output_to_variable would swallow an error of its body, so capture by hand
+proc captured {name body} {
+  upvar 1 $name text
+  sta::redirect_string_begin
+  catch {uplevel 1 $body} result options
+  set text [sta::redirect_string_end]
+  return -options $options $result
+}
+
 # every input first, so that a missing one stops the run before any reading
 set tech_file [input_file FLAT_TECH]
 set top_netlist [input_file FLAT_TOP]
@@ -34,7 +43,18 @@ foreach macro $tech(macros) {
 # the top with each block's netlist in place of its timing model
 read_verilog $top_netlist
 read_verilog $block_netlist
-link_design $::env(FLAT_DESIGN)
+captured linked { link_design $::env(FLAT_DESIGN) }
+
+# taps, fill and decap have no timing view and may stay black boxes; any other cell would leave a hole
+set missing {}
+foreach {-> module} [regexp -all -inline {module (\S+) not found} $linked] {
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} $module] && [lsearch -exact $missing $module] < 0} {
+    lappend missing $module
+  }
+}
+if {[llength $missing]} {
+  error "no timing view for [llength $missing] cells of the netlists ([lrange $missing 0 4])"
+}
 set blocks [get_cells * -filter "ref_name == $::env(FLAT_BLOCK_NAME)"]
 if {[llength $blocks] == 0} {
   error "no instance of $::env(FLAT_BLOCK_NAME) in $::env(FLAT_DESIGN)"
@@ -51,7 +71,10 @@ foreach sdc $::env(FLAT_SDC) {
   if {![file isfile $sdc]} {
     error "FLAT_SDC: no file $sdc"
   }
-  read_sdc $sdc
+  captured constrained { read_sdc $sdc }
+  if {[regexp -line {^Warning.*not found.*$} $constrained unmatched]} {
+    error "$sdc names an object that the flat design lacks ($unmatched)"
+  }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
