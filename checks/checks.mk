@@ -12,8 +12,16 @@ HOLD_PREFIX ?= hold
 CHECK_PARASITICS ?= spef
 
 # the flow writes the final netlist itself; an earlier stage's is written here from its database
-CHECK_NETLIST = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_BUILD)/$(1)/final.v,$(CHECK_DIR)/$(1)/$(CHECK_STAGE).v)
-CHECK_WRITTEN = $(if $(filter final,$(CHECK_STAGE)),,$(call CHECK_NETLIST,$(1)))
+STAGE_NETLIST = $(if $(filter final,$(2)),$(CHECK_BUILD)/$(1)/final.v,$(CHECK_DIR)/$(1)/$(2).v)
+STAGE_WRITTEN = $(if $(filter final,$(2)),,$(call STAGE_NETLIST,$(1),$(2)))
+CHECK_NETLIST = $(call STAGE_NETLIST,$(1),$(CHECK_STAGE))
+CHECK_WRITTEN = $(call STAGE_WRITTEN,$(1),$(CHECK_STAGE))
+
+# the top places the engine from its routed views, so its checks take the engine's final netlist
+# at every stage of the top
+CHECK_BLOCK_STAGE ?= final
+BLOCK_NETLIST = $(call STAGE_NETLIST,lz_engine,$(CHECK_BLOCK_STAGE))
+BLOCK_WRITTEN = $(call STAGE_WRITTEN,lz_engine,$(CHECK_BLOCK_STAGE))
 CHECK_DATABASE = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb
 
 # utilization counts cells, taps and macros of the routed level, before the fill
@@ -49,10 +57,10 @@ check-always:
 check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
 check-scan-lz_engine: $(call CHECK_WRITTEN,lz_engine)
-	$(call check_run,scan-lz_engine,python3 checks/scan_shift.py lz_engine $(call CHECK_NETLIST,lz_engine) --out $(CHECK_DIR)/lz_engine/scan)
+	$(call check_run,scan-lz_engine,python3 checks/scan_shift.py lz_engine $(call CHECK_NETLIST,lz_engine) --out $(CHECK_DIR)/lz_engine/scan --jobs $(CHECK_THREADS))
 
-check-scan-lz_cluster: $(call CHECK_WRITTEN,lz_cluster) $(call CHECK_WRITTEN,lz_engine)
-	$(call check_run,scan-lz_cluster,python3 checks/scan_shift.py lz_cluster $(call CHECK_NETLIST,lz_cluster) --block $(call CHECK_NETLIST,lz_engine) --out $(CHECK_DIR)/lz_cluster/scan)
+check-scan-lz_cluster: $(call CHECK_WRITTEN,lz_cluster) $(BLOCK_WRITTEN)
+	$(call check_run,scan-lz_cluster,python3 checks/scan_shift.py lz_cluster $(call CHECK_NETLIST,lz_cluster) --block $(BLOCK_NETLIST) --out $(CHECK_DIR)/lz_cluster/scan --jobs $(CHECK_THREADS))
 
 # control outputs after reset, on RTL and the synthesized netlists
 check-reset: $(foreach level,$(CHECK_LEVELS),check-reset-$(level))
@@ -67,21 +75,22 @@ check-reset-lz_cluster:
 
 # flat timing and clock tree: the top with every engine copy in its netlist and SPEF, one corner a session
 FLAT_ENV = FLAT_TECH=$(CHECK_TECH) FLAT_DESIGN=lz_cluster FLAT_BLOCK_NAME=lz_engine \
-	FLAT_TOP=$(call CHECK_NETLIST,lz_cluster) FLAT_BLOCK=$(call CHECK_NETLIST,lz_engine) \
+	FLAT_TOP=$(call CHECK_NETLIST,lz_cluster) FLAT_BLOCK=$(BLOCK_NETLIST) \
 	FLAT_SDC="constraints/lz_cluster_func.sdc constraints/lz_cluster_scan.sdc" FLAT_PARASITICS=$(CHECK_PARASITICS)
 FLAT_SPEF = FLAT_CORNER=$(1) FLAT_TOP_SPEF=$(SIGNOFF_OUT)/lz_cluster/parasitics/$(call SIGNOFF_CORNER,$(1)).spef \
 	FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/lz_engine/parasitics/$(call SIGNOFF_CORNER,$(1)).spef
 FLAT_STA = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CLOCK_LIMITS = CLOCK_NAME=clk INSERTION_LIMIT_PS=595 SKEW_LIMIT_PS=100
 
 check-flat-timing: check-flat-timing-ss check-flat-timing-ff
 
-check-flat-timing-%: $(call CHECK_WRITTEN,lz_cluster) $(call CHECK_WRITTEN,lz_engine)
+check-flat-timing-%: $(call CHECK_WRITTEN,lz_cluster) $(BLOCK_WRITTEN)
 	$(call check_run,flat-timing-$*,env $(FLAT_ENV) $(call FLAT_SPEF,$*) $(FLAT_STA) checks/flat_timing.tcl)
 
 check-clock-tree: check-clock-tree-ss check-clock-tree-tt check-clock-tree-ff
 
-check-clock-tree-%: $(call CHECK_WRITTEN,lz_cluster) $(call CHECK_WRITTEN,lz_engine)
-	$(call check_run,clock-tree-$*,env $(FLAT_ENV) $(call FLAT_SPEF,$*) CLOCK_NAME=clk INSERTION_LIMIT_PS=595 SKEW_LIMIT_PS=100 $(FLAT_STA) checks/clock_tree.tcl)
+check-clock-tree-%: $(call CHECK_WRITTEN,lz_cluster) $(BLOCK_WRITTEN)
+	$(call check_run,clock-tree-$*,env $(FLAT_ENV) $(call FLAT_SPEF,$*) $(CLOCK_LIMITS) $(FLAT_STA) checks/clock_tree.tcl)
 
 # partition utilization and channels, through the floorplan check
 check-partitions:
@@ -104,3 +113,51 @@ check-cells: $(foreach level,$(CHECK_LEVELS),check-cells-$(level))
 
 check-cells-%: $(call CHECK_WRITTEN,%)
 	$(call check_run,cells-$*,python3 checks/cell_use.py $* --synth $(CHECK_BUILD)/$*/synth.v --final $(call CHECK_NETLIST,$*) --hold-prefix $(HOLD_PREFIX))
+
+# planted faults of the top's checks: each check runs on a copy of its input with one fault planted
+# by checks/faults/plant.py, and the case passes only when the check fails with the line named
+FAULT_DIR = $(CHECK_DIR)/faults
+PLANT = python3 checks/faults/plant.py
+
+define fault_run
+	@mkdir -p $(CHECK_DIR)/logs
+	@echo "== fault $(1)"
+	@$(2) > $(CHECK_DIR)/logs/fault-$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -Eq '$(3)' $(CHECK_DIR)/logs/fault-$(1).log; then \
+	  echo "pass fault $(1): the check failed with '$(3)'"; \
+	else \
+	  echo "FAIL fault $(1): exit $$status without '$(3)', see $(CHECK_DIR)/logs/fault-$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: faults fault-scan-lz_cluster fault-reset-lz_cluster
+
+faults: fault-scan-lz_cluster fault-reset-lz_cluster fault-flat-timing-ss fault-clock-tree-ss
+
+# one engine flop with its shift enable open, so the chain through it loses its pattern in every copy
+fault-scan-lz_cluster: $(call CHECK_WRITTEN,lz_cluster) $(BLOCK_WRITTEN)
+	@mkdir -p $(FAULT_DIR)
+	@cp $(BLOCK_NETLIST) $(FAULT_DIR)/lz_engine_scan_enable.v
+	@$(PLANT) scan_enable $(FAULT_DIR)/lz_engine_scan_enable.v
+	$(call fault_run,scan-lz_cluster,python3 checks/scan_shift.py lz_cluster $(call CHECK_NETLIST,lz_cluster) --block $(FAULT_DIR)/lz_engine_scan_enable.v --out $(FAULT_DIR)/scan --jobs $(CHECK_THREADS),FAIL chain scan_in.*the simulation disagrees with the netlist)
+
+# the egress valid register never loads, so it stays unknown after reset
+fault-reset-lz_cluster:
+	@mkdir -p $(FAULT_DIR)
+	@cp $(CHECK_BUILD)/lz_cluster/synth.v $(FAULT_DIR)/lz_cluster_register_data.v
+	@$(PLANT) register_data $(FAULT_DIR)/lz_cluster_register_data.v 'm_axis_tvalid$$'
+	$(call fault_run,reset-lz_cluster,python3 checks/reset_check.py lz_cluster --netlist $(FAULT_DIR)/lz_cluster_register_data.v --netlist $(CHECK_BUILD)/lz_engine/synth.v --out $(FAULT_DIR)/reset,FAIL m_axis_tvalid: unknown)
+
+# one engine cell without a timing view, which would otherwise leave a hole in the flat paths
+fault-flat-timing-%: $(call CHECK_WRITTEN,lz_cluster) $(BLOCK_WRITTEN)
+	@mkdir -p $(FAULT_DIR)
+	@cp $(BLOCK_NETLIST) $(FAULT_DIR)/lz_engine_cell_view.v
+	@$(PLANT) cell_view $(FAULT_DIR)/lz_engine_cell_view.v
+	$(call fault_run,flat-timing-$*,env $(FLAT_ENV) $(call FLAT_SPEF,$*) FLAT_BLOCK=$(FAULT_DIR)/lz_engine_cell_view.v $(FLAT_STA) checks/flat_timing.tcl,FAIL flat timing: no timing view for 1 cells)
+
+# one engine copy without its clock, whose registers would drop out of insertion and skew
+fault-clock-tree-%: $(call CHECK_WRITTEN,lz_cluster) $(BLOCK_WRITTEN)
+	@mkdir -p $(FAULT_DIR)
+	@cp $(call CHECK_NETLIST,lz_cluster) $(FAULT_DIR)/lz_cluster_clock_open.v
+	@$(PLANT) clock_open $(FAULT_DIR)/lz_cluster_clock_open.v engine_5
+	$(call fault_run,clock-tree-$*,env $(FLAT_ENV) $(call FLAT_SPEF,$*) FLAT_TOP=$(FAULT_DIR)/lz_cluster_clock_open.v $(CLOCK_LIMITS) $(FLAT_STA) checks/clock_tree.tcl,FAIL clock tree: engine_5 has [0-9]+ sinks on clk)

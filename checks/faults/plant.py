@@ -47,6 +47,23 @@ def clock_delay(netlist, instance):
     edit(netlist, change)
 
 
+def clock_open(netlist, instance):
+    """Leaves the clock pin of one block copy open, so that none of its registers is clocked."""
+    edit(netlist, lambda text: re.sub(rf"(\n\s*\S+\s+{re.escape(instance)}\s*\([^;]*?\.clk\()[^)]*\)", r"\1)", text, count=1))
+
+
+def register_data(netlist, register):
+    """Leaves the data input of one register open, so that it never holds a known value."""
+    pattern = rf"(\n\s*\S+\s+\\?{re.escape(register)}\S*\s*\([^;]*?\.D\()[^)]*\)"
+    edit(netlist, lambda text: re.sub(pattern, r"\1)", text, count=1))
+
+
+def cell_view(netlist):
+    """Gives the first logic cell of a netlist a threshold flavour that no library carries."""
+    pattern = r"(?m)^(\s*(?!TAPCELL|FILLER|DECAP)[A-Za-z]\w*_ASAP7_75t_)(?:R|L|SL)(\s)"
+    edit(netlist, lambda text: re.sub(pattern, r"\1Q\2", text, count=1))
+
+
 def channel(database, instance):
     """Moves one block copy 5 um east, so its channel grows past the limit."""
     if odb is None:
@@ -80,8 +97,9 @@ def delay_cell(netlist):
 
 
 if __name__ == "__main__":
-    kinds = {"scan_enable": scan_enable, "block_spef": block_spef, "clock_delay": clock_delay, "channel": channel,
-             "layer_rc": layer_rc, "stage_report": stage_report, "delay_cell": delay_cell}
+    kinds = {"scan_enable": scan_enable, "block_spef": block_spef, "clock_delay": clock_delay, "clock_open": clock_open,
+             "register_data": register_data, "cell_view": cell_view, "channel": channel, "layer_rc": layer_rc,
+             "stage_report": stage_report, "delay_cell": delay_cell}
     if len(sys.argv) < 3 or sys.argv[1] not in kinds:
         sys.exit(f"usage: plant.py KIND PATH [INSTANCE], where KIND is one of {', '.join(kinds)}")
     kinds[sys.argv[1]](*sys.argv[2:])
