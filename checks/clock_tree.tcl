@@ -57,12 +57,24 @@ if {[catch {
     }
   }
   set skew [expr {$latest - $earliest}]
+
+  # partition clock pins, read at the first cells inside each copy
+  set pin_arrivals {}
+  foreach block $blocks {
+    set name [get_full_name $block]
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $name/clk] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      error "no cell inside $name on its clock pin"
+    }
+    lappend pin_arrivals [get_property [lindex $loads 0] arrival_max_rise]
+  }
 } message]} {
   puts "FAIL clock tree: $message"
   exit 1
 }
 
 set failures 0
+puts [format "%s partition clock pins: %.1f to %.1f ps over %d copies" $corner [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] [llength $pin_arrivals]]
 set verdict [expr {$latest <= $::env(INSERTION_LIMIT_PS) ? "pass" : "FAIL"}]
 incr failures [expr {$verdict eq "FAIL"}]
 puts [format "%s %s insertion: %.1f ps at most (%s), limit %s ps" $verdict $corner $latest $latest_pin $::env(INSERTION_LIMIT_PS)]
