@@ -21,8 +21,11 @@ WORDS = (
 LOG_STATES = ("idle", "ready", "done", "wait", "error", "retry")
 
 ENGINE_UNPRIMED_KINDS = (
-    "zero", "periodic3", "text", "random", "periodic17", "log", "fit", "overfit", "periodic4000", "text",
+    "zero", "periodic3", "text", "random", "periodic17", "log", "fit", "overfit", "periodic4000", "text", "stale",
 )
+
+STALE_DISTANCE = 40
+STALE_SPACING = 600
 
 
 def zero_block(source):
@@ -88,6 +91,44 @@ def fitted_block(cluster, source, first, units):
     raise RuntimeError("no block of %d units found" % units)
 
 
+def stale_block(cluster, source, first):
+    # An entry left by the previous block keeps its verifier while the window at its position now
+    # holds this block. Each place repeats 4 bytes that the previous block hashed 40 bytes earlier and
+    # changes byte 1, 2 or 3 there, so the candidate is chosen and its match length is that byte.
+    engine = cluster.count % cluster.engines
+    table = cluster.tables[engine]
+    previous = cluster.previous
+    tail = None if first else previous
+    survivors = []
+    for position in range(lz_model.LAST_HASHED + 1):
+        bucket, verifier = lz_model.hash_key(previous, position)
+        way = position % lz_model.WAYS
+        if table.positions[way][bucket] == position and table.verifiers[way][bucket] == verifier:
+            survivors.append(position)
+    for attempt in range(200):
+        data = bytearray(text_block(source))
+        places = []
+        for differ in (1, 2, 3):
+            low = STALE_SPACING * len(places) + 300 + source.randrange(200)
+            start = next(position for position in survivors if position >= low)
+            end = start + STALE_DISTANCE
+            data[start:start + 4] = previous[start:start + 4]
+            data[start + differ] ^= 1 + source.randrange(255)
+            data[end:end + 4] = previous[start:start + 4]
+            data[end + 4:end + lz_model.MATCH_BYTES] = data[start + 4:start + lz_model.MATCH_BYTES]
+            places.append((end, differ))
+        trace = []
+        tokens = lz_model.compress(table.copy(), bytes(data), tail, cluster.match_bytes, trace)
+        starts = set()
+        position = 0
+        for token in tokens:
+            starts.add(position)
+            position += token.length if isinstance(token, lz_model.Match) else 1
+        if all(trace[end] == (STALE_DISTANCE, differ) and end in starts for end, differ in places):
+            return bytes(data)
+    raise RuntimeError("no block with stale candidates found")
+
+
 def build(cluster, source, kind, counter, first):
     if kind == "zero":
         return zero_block(source)
@@ -103,6 +144,8 @@ def build(cluster, source, kind, counter, first):
         return fitted_block(cluster, source, first, 3640)
     if kind == "overfit":
         return fitted_block(cluster, source, first, 3641)
+    if kind == "stale":
+        return stale_block(cluster, source, first)
     raise ValueError(kind)
 
 
