@@ -7,10 +7,12 @@ module lz_engine_tb;
   localparam int LOOKUP_CHAIN = 9;
   localparam int HASH_CLEAR = 128;
   localparam int INPUT_WORDS = 8;
+  localparam int PRIMING_LIMIT = 1040;
 
   typedef struct {
     logic [127:0] word;
     logic tail;
+    logic first_word;
   } lane_word;
 
   typedef struct {
@@ -90,6 +92,8 @@ module lz_engine_tb;
   bit serial_delivery = 1'b0;
   bit drain_twice = 1'b0;
   bit toggle_gate = 1'b0;
+  int late_from = MAX_BLOCKS;
+  int settle_cycles = 0;
   int watchdog_cycles = 400000;
 
   // shared state
@@ -108,6 +112,8 @@ module lz_engine_tb;
   int blocks_done = 0;
   int blocks_released = 0;
   int first_tail_cycle = -1;
+  int first_block_cycle = -1;
+  int unprimed_turnaround = -1;
   int release_cycle = -1;
   int last_release_cycle = -1;
   bit holding = 1'b0;
@@ -167,6 +173,8 @@ module lz_engine_tb;
       end
       if (next.tail && first_tail_cycle < 0)
         first_tail_cycle = cycle;
+      if (next.first_word)
+        first_block_cycle = cycle;
       credits--;
       words_sent++;
     end
@@ -247,9 +255,15 @@ module lz_engine_tb;
         continue;
       if (meta_primed(meta[block]))
         for (int index = 0; index < BLOCK_WORDS; index++)
-          lane_queue.push_back('{data_words[(block - 1) * BLOCK_WORDS + index], 1'b1});
+          lane_queue.push_back('{data_words[(block - 1) * BLOCK_WORDS + index], 1'b1, 1'b0});
+
+      // Hold the block's own words until the tail is surely primed. The priming limit counts from
+      // the input buffer, a few cycles after the pin.
+      if (block >= late_from && meta_primed(meta[block]))
+        while (!abort && (first_tail_cycle < 0 || lane_queue.size() > 0 || cycle < first_tail_cycle + PRIMING_LIMIT + 64))
+          @(negedge clk);
       for (int index = 0; index < BLOCK_WORDS; index++)
-        lane_queue.push_back('{data_words[block * BLOCK_WORDS + index], 1'b0});
+        lane_queue.push_back('{data_words[block * BLOCK_WORDS + index], 1'b0, index == 0});
     end
   endtask
 
@@ -327,11 +341,29 @@ module lz_engine_tb;
 
       // priming bound: stat_done less the first tail word at the pin, 4,096 lookups and the nine-cycle
       // lookup chain. Packing and the last buffer write stay in it, so it can only overstate priming.
-      if (serial_delivery && meta_primed(line) && first_tail_cycle >= 0) begin
+      if (serial_delivery && meta_primed(line) && first_tail_cycle >= 0 && block < late_from) begin
         int priming = done_cycle - first_tail_cycle - BLOCK_BYTES - LOOKUP_CHAIN;
         $display("block %0d priming bound %0d cycles", block, priming);
         if (priming > priming_worst)
           priming_worst = priming;
+      end
+
+      // A tail primed in full leaves the block's own words nothing to wait for, so from its first
+      // word the block turns round no slower than an unprimed block.
+      if (late_from < MAX_BLOCKS && first_block_cycle >= 0) begin
+        int turnaround = done_cycle - first_block_cycle;
+        if (!meta_primed(line) && unprimed_turnaround < 0) begin
+          unprimed_turnaround = turnaround;
+          $display("block %0d done %0d cycles after its first word", block, turnaround);
+        end
+        if (meta_primed(line) && block >= late_from) begin
+          $display("block %0d done %0d cycles after its first word", block, turnaround);
+          if (unprimed_turnaround < 0)
+            fail($sformatf("no unprimed block before block %0d to compare with", block));
+          else if (turnaround > unprimed_turnaround)
+            fail($sformatf("block %0d done %0d cycles after its first word, an unprimed block %0d", block, turnaround,
+                           unprimed_turnaround));
+        end
       end
 
       // drain and release
@@ -445,6 +477,9 @@ module lz_engine_tb;
       "primed": begin
         stream_name = "engine_primed";
         serial_delivery = 1'b1;
+        late_from = 7;
+        // the unprimed block compared with must not wait for the hash clear
+        settle_cycles = HASH_CLEAR + 16;
       end
       "carry": begin
         stream_name = "engine_chained";
@@ -494,7 +529,7 @@ module lz_engine_tb;
     end
     else begin
       reset_end = 10;
-      while (cycle < reset_end + $urandom_range(300))
+      while (cycle < reset_end + settle_cycles + $urandom_range(300))
         @(negedge clk);
       session(count, 0, 0, 0);
     end
