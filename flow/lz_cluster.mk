@@ -58,6 +58,11 @@ PLACE_HOOK_FILES = $(PLACE_PRE_TCL) $(PLACE_REPORT_TCL) flow/lz_cluster/trunk_la
 # routing: signals up to M7, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export ROUTE_PRE_TCL = flow/lz_cluster/route_pre.tcl
+ROUTE_HOOK_FILES = $(ROUTE_PRE_TCL)
+# the first routed top goes on to detailed routing with up to 60 ps of setup missed, and its last
+# misses are left to the scripted ECO on the routed database
+ROUTE_START_SLACK = -60
 
 # clock tree: a tree below each band's branch only, balanced to the partitions' mean sink arrival
 export CTS_PRE_TCL = flow/lz_cluster/clock_branches.tcl
@@ -68,5 +73,5 @@ export CLOCK_BALANCE_TOLERANCE = 8
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_SL
-CTS_CLUSTER_SIZE = 20
-CTS_CLUSTER_DIAMETER = 40
+CTS_CLUSTER_SIZE = 16
+CTS_CLUSTER_DIAMETER = 30

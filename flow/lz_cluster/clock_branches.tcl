@@ -56,14 +56,19 @@ foreach iterm [$top_net getITerms] {
 # each branch starts with a buffer beside the root, so that the root's net stays as short as the
 # H-tree's, and its wire runs to a tap at the centre of its sinks. The west band's branch starts
 # one repeater earlier, beside the trunk's last repeater, because its sinks are the farthest from
-# the root and its tree the largest; the first placement read it 50 ps late from the root.
+# the root and its tree the largest; the first placement read it 50 ps late from the root. The
+# east band's branch starts beside the east fork of the H-tree, whose wire it shares, since from
+# the root its 250 um wire took a repeater and reached the egress registers 37 ps after the
+# other branches at FF.
 set trunk_net [[$root findITerm A] getNet]
 set trunk_last [lindex [lmap iterm [$trunk_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
 lassign [$trunk_last getLocation] trunk_x trunk_y
 set trunk_x [ord::dbu_to_microns $trunk_x]
 set trunk_y [ord::dbu_to_microns $trunk_y]
 set branch_start(west) [list [expr {$trunk_x - 3.0}] $trunk_y $trunk_net]
-set branch_start(east) [list [expr {$root_x + 6.0}] $root_y $root_net]
+set fork_east [$block findInst clock_fork_east]
+lassign [$fork_east getLocation] fork_x fork_y
+set branch_start(east) [list [expr {[ord::dbu_to_microns $fork_x] + 3.0}] [ord::dbu_to_microns $fork_y] $root_net]
 set branch_start(north) [list [expr {$root_x - 3.0}] $root_y $root_net]
 set branch_start(south) [list [expr {$root_x + 3.0}] $root_y $root_net]
 
