@@ -29,13 +29,15 @@ TAP_DISTANCE = 25
 PDN_M5_PITCH = 5.4
 PDN_M6_PITCH = 5.4
 
-# the top's own chains are scan_in[64] to scan_in[71]; the partitions' chains
+# the top's own chains are scan_in[64] to scan_in[73]; the partitions' chains
 # pass straight from their ports
 SCAN_ENABLE = scan_en
 SCAN_IN = scan_in
 SCAN_OUT = scan_out
 SCAN_CHAINS = 10
 export SCAN_FIRST = 64
+# the apb domain's flops take the last chain, scan_in[73] to scan_out[73]
+SCAN_OWN_CLOCKS = pclk
 
 # stage hooks: supply pins at the bumps once the grid is built, and the
 # clock trunk with its H-tree built and fixed ahead of global placement

@@ -1,5 +1,5 @@
 name,figure,value
-lz_engine,bench_cycles,42209
+lz_engine,bench_cycles,46477
 lz_engine,bench_priming_cycles,1031
 lz_engine,cell_area_um2,3509.11
 lz_engine,core_area_um2,13654.8

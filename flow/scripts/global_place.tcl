@@ -59,12 +59,35 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set chains $::env(SCAN_CHAINS)
 set first $::env(SCAN_FIRST)
-set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
+
+# flops of a second clock (SCAN_OWN_CLOCKS) get the last chains, one a clock, so that no chain mixes clocks
+set strips {}
+if {[info exists ::env(SCAN_OWN_CLOCKS)] && $::env(SCAN_OWN_CLOCKS) ne ""} {
+  foreach port $::env(SCAN_OWN_CLOCKS) {
+    set clock_net [[$block findBTerm $port] getNet]
+    set own {}
+    set rest {}
+    foreach entry $flops {
+      if {[[[lindex $entry 0] findITerm CLK] getNet] eq $clock_net} {
+        lappend own $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set flops $rest
+    lappend strips $own
+  }
+}
+set shared_chains [expr {$chains - [llength $strips]}]
+set per_chain [expr {([llength $flops] + $shared_chains - 1) / $shared_chains}]
+for {set chain [expr {$shared_chains - 1}]} {$chain >= 0} {incr chain -1} {
+  set strips [linsert $strips 0 [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set output [$block findBTerm "$::env(SCAN_OUT)\[[expr {$first + $chain}]\]"]
   set output_box [$output getBBox]
   set output_y [expr {([$output_box yMin] + [$output_box yMax]) / 2}]
-  set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set strip [lindex $strips $chain]
   set half [expr {[llength $strip] / 2}]
   set west [lrange $strip 0 [expr {$half - 1}]]
   set east [lrange $strip $half end]
@@ -84,6 +107,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend near_order [list {*}$entry [expr {abs([lindex $entry 2] - $output_y)}]]
   }
   set strip [concat [lsort -integer -index 3 $far_order] [lsort -integer -decreasing -index 3 $near_order]]
+
+  # a chain never ends on a synchronizer's first stage, whose output is read only by the second
+  if {[llength $strip] > 1 && [string match *stage_first* [[lindex $strip end 0] getName]]} {
+    set strip [concat [lrange $strip 0 end-2] [list [lindex $strip end] [lindex $strip end-1]]]
+  }
   set previous [[$block findBTerm "$::env(SCAN_IN)\[[expr {$first + $chain}]\]"] getNet]
   foreach entry $strip {
     set inst [lindex $entry 0]
