@@ -174,3 +174,12 @@ make_fence tap_middle [expr {$array_x + 290.0}] $north_bottom [expr {$array_x + 
 set middle_x [expr {($array_x + $array_east) / 2.0}]
 make_fence core_reset [expr {$middle_x - 50.0}] $channel_south [expr {$middle_x - 20.0}] $channel_north \
   {resets.core_sync.* resets.core_release_sync* resets.stretch_count*} core_reset_next
+
+# The centre channel takes no cells but the trunk, the H-tree and the reset box with the clock root
+# beside it. Repair buffers placed there drew about 600 nets straight across the engines on M3 and
+# M5, which the engines block, and global routing overflowed by 14,666.
+foreach span [list [list $array_x [expr {$middle_x - 55.0}]] [list [expr {$middle_x + 15.0}] $array_east]] {
+  lassign $span x0 x1
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $channel_south] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $channel_north]
+}
