@@ -161,11 +161,13 @@ make_fence tag_table $east_left [expr {$channel_y + 50.0}] $east_right [expr {$c
   {merge.tag_table* merge.tag_quarter* merge.tag_read* merge.tag_write* merge.tag_pointer*}
 
 # The merge's lane tap is a chain of three registers from the west end of the north band to the
-# east band. Its first two stand in boxes a third and two thirds of the way along the band, since
-# the placer spread them over the array and the tap select from the arbiter reached them late.
+# east band. Its first two stand in boxes near the west end and at the east end of the band, since
+# the placer spread them over the array and the tap select from the arbiter reached them late. The
+# second box stood two thirds of the way along the band at first, and drew the merge's input
+# selection with it, so that the south return bus crossed the engines and global routing overflowed.
 make_fence tap_band [expr {$array_x + 70.0}] $north_bottom [expr {$array_x + 150.0}] $north_top \
   {merge.tap_data_in* merge.tap_valid_in*}
-make_fence tap_middle [expr {$array_x + 290.0}] $north_bottom [expr {$array_x + 370.0}] $north_top \
+make_fence tap_middle [expr {$array_east - 80.0}] $north_bottom $array_east $north_top \
   {merge.tap_data_middle* merge.tap_valid_middle*}
 
 # The core reset synchronizer and stretcher stand in the centre channel, halfway between the
@@ -175,11 +177,3 @@ set middle_x [expr {($array_x + $array_east) / 2.0}]
 make_fence core_reset [expr {$middle_x - 50.0}] $channel_south [expr {$middle_x - 20.0}] $channel_north \
   {resets.core_sync.* resets.core_release_sync* resets.stretch_count*} core_reset_next
 
-# The centre channel takes no cells but the trunk, the H-tree and the reset box with the clock root
-# beside it. Repair buffers placed there drew about 600 nets straight across the engines on M3 and
-# M5, which the engines block, and global routing overflowed by 14,666.
-foreach span [list [list $array_x [expr {$middle_x - 55.0}]] [list [expr {$middle_x + 15.0}] $array_east]] {
-  lassign $span x0 x1
-  odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $channel_south] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $channel_north]
-}
