@@ -421,8 +421,8 @@ Resets
 ------
 
 Both resets are asynchronous inputs and are synchronized before use. Every flip-flop in the
-design has a synchronous reset. ``rst_n`` passes a two-flop synchronizer on ``clk`` in the west
-band and then a stretcher, whose output register ``core_reset`` is set while the synchronized
+design has a synchronous reset. ``rst_n`` passes a two-flop synchronizer on ``clk`` and then a
+stretcher, whose output register ``core_reset`` is set while the synchronized
 input is low and for 32 ``clk`` cycles after it rises. ``core_reset`` reaches each engine through
 two more register stages (west band, then band) as the engine's ``rst_n``. ``presetn`` passes a
 two-flop synchronizer on ``pclk``. With ``test_mode`` high both synchronizers are bypassed and

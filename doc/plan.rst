@@ -362,9 +362,11 @@ Resets
 ------
 
 Every flip-flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
-``rst_n`` must stay low for at least three core cycles. It passes a two-flop synchronizer in the
-west band and is stretched to at least 32 core cycles, so that the APB side always sees it, and
-the stretched reset is pipelined through two register stages to each partition. ``presetn`` is
+``rst_n`` must stay low for at least three core cycles. It passes a two-flop synchronizer and is
+stretched to at least 32 core cycles, so that the APB side always sees it, and the stretched reset
+is pipelined through two register stages to each partition. The synchronizer and the stretcher
+stand in the centre channel, halfway between the ingress and the egress, because the stretcher's
+next state drops ``s_axis_tready`` and ``m_axis_tvalid`` in the same cycle at both ends of the die. ``presetn`` is
 synchronized to ``pclk``. ``test_mode`` bypasses both synchronizers. The cycle latencies of each
 reset, the first transfer after it and the APB error rule are given in the interface
 specification, section Resets.

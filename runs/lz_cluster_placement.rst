@@ -239,7 +239,10 @@ engine's routed views:
    pass scan.length: 10 chains, longest 604 flops, limit 700
    lz_cluster: all passed
 
-Functional setup at SS is within the -47 ps target. The two endpoints left start at the core
+Functional setup at SS is within the -47 ps target. With the apb-domain flops on a chain of their
+own (4e4cdee) and the lane tap's middle box moved to the east end of the north band (e9f1045, see
+runs/lz_cluster_clock_tree.rst), the placement reads -39.0 ps on two endpoints, both from the core
+reset register, with 32,279 cells. The two endpoints left start at the core
 reset register, which synthesis named ``allocator.reset``. The flow's own figure, with
 ``scan_en`` and ``test_mode`` free, is -321.0 ps on paths through the reset bypass, which no
 sign-off mode times at speed. The synthesized top has 25,466 cells, the placed one 32,119 (taps

@@ -218,6 +218,26 @@ Area is standard cells, taps and macros over the core.
      - not run
      - 32,119
      - 135,282 (69.0)
+   * - lz_cluster
+     - 4e4cdee
+     - placement, functional
+     - -39.0
+     - -60
+     - -9.0
+     - not run
+     - not run
+     - 32,279
+     - 135,294 (69.0)
+   * - lz_cluster
+     - e9f1045
+     - clock tree, flow figures
+     - -459.0
+     - -54,975
+     - +13.6
+     - 10,077 (global route, not converged)
+     - not run
+     - 36,342
+     - 135,756 (69.0)
 
 Records:
 
@@ -229,3 +249,5 @@ Records:
   repair, the output registers at placement and the row-end straps.
 * lz_cluster_placement.rst: the top through placement with the merge's pipelining, its trunk, band
   utilization, worst paths and the scan chain length.
+* lz_cluster_clock_tree.rst: the top's band clock branches and their balance, hold cells at input
+  ports, and the global routing overflow over the engines.

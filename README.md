@@ -13,59 +13,71 @@ priming arbiter with its two read lanes, the output merge, the APB slave and the
 
 ![placed lz_cluster](runs/lz_cluster_place.png)
 
-The placed top: twelve staging banks in the west band, the eight `lz_engine` copies in two rows
-(north R0, south MX), and the bands and the east band between and around them
+The placed top at de0d21e: twelve staging banks in the west band, the eight `lz_engine` copies in
+two rows (north R0, south MX), and the bands and the east band between and around them
 (runs/lz_cluster_placement.rst). The routed partition is in runs/lz_engine_route.png.
 
 ## Status
 
-**Not signed off.** The partition passes its own sign-off, and the top is placed but not yet
-built further.
+**Not signed off.** The partition passes its own sign-off. The top meets its placed-timing aim and
+has its clock tree, but its global routing does not converge yet, so it has no routed database,
+GDS or sign-off run.
 
-- `lz_engine`: `signoff run signoff/lz_engine.toml` gives SIGNOFF PASS on the build of 3987884
-  (engine RTL unchanged since 75040af), recorded in runs/signoff.csv. Of the project's own checks
-  on it, scan shift, four-state reset, stage margins and cell use pass. The wire capacitance used
+- `lz_engine`: `signoff run signoff/lz_engine.toml` gives SIGNOFF PASS on its rebuild from
+  de0d21e (engine RTL unchanged since 75040af), recorded in runs/signoff.csv. Of the project's own
+  checks on it, scan shift, four-state reset, stage margins and cell use pass, and three of them
+  are shown failing on a planted fault by sign-off's `faults` check. The wire capacitance used
   before routing misses its correlation target, and that stands in signoff/pending.
-- `lz_cluster`: placed at f118467 with the engine's signed-off views. Functional setup at SS is
-  -240.6 ps on one path group (the tag table read in the merge) against the -47 ps aim, so the
-  top's RTL is not yet at the placed-timing target. Its clock tree, routing, GDS and sign-off run
-  have not been done, so every layout and timing check of the top stands open in signoff/pending,
-  as do the flat timing, flat insertion and skew, and top scan shift checks.
+- `lz_cluster`: placed through make on the engine's routed views with functional setup at SS of
+  -39.0 ps at 4e4cdee (-15.2 ps at de0d21e), within the -47 ps aim. Its 74 scan chains shift
+  through at placement. The clock tree builds four band branches balanced to the partitions' mean
+  sink arrival (runs/lz_cluster_clock_tree.rst). Global routing leaves about 10,000 gcells of
+  overflow on 47 nets that cross the engines on M3 and M5 from repair buffers in the centre
+  channel, so every layout and timing check of the top stands open in signoff/pending, as do the
+  flat timing and flat insertion and skew checks.
 - The locked planned sizes (`cells`) read 48,000 for the partition and 28,000 for the top, twice
   the 24,000 and 14,000 of the partition hand-off sheet. The sheet's figures were used to set
   `MATCH_BYTES` and the outline.
 
 Known weaknesses, each found by reading reports or code and not yet worked:
 
-- The top's `core_reset_next` reaches `m_axis_tvalid` in the east band as a combinational net from the west band. It was not among the failing placed paths.
+- The core reset synchronizer and stretcher stand in the centre channel rather than the west band,
+  so that the stretcher's combinational next state reaches the ingress and the egress in one cycle;
+  that path is the top's worst at placement (-39.0 ps).
+- Global routing assigns wires over the engines to M3 and M5, which the engines block, although M7
+  over them is almost empty; the cause inside the router was not found.
+- The top's band clock branches spread up to about 60 ps inside a band, and the latest top sink
+  reads 607 ps at SS against the 595 ps flat limit in the tree stage's estimate.
+- Two mutants of the engine survive and are argued equivalent (a busy term in the match length
+  unit and a lookahead stream slot), not proved; sign-off's proof stops at 8 cycles.
 - The engine's `rst_n` input path carries two large hold delay cells (about 220 ps) on its way to the hash table's reset.
 - `test_mode` and `scan_en` high are never simulated in the functional bench runs; shift is covered only by the scan shift check.
 - CI's early run of the top reads no engine Liberty, so paths into and out of the engines are judged only at placement.
-- The flat clock check's bad-input case (a delayed engine clock) is weak, because the clean case cannot pass before the top's tree exists.
+- The stage margin check reads the sign-off report, so it cannot be a fault row of the sign-off run that writes that report; it was seen failing on a bad input by hand only.
 
-Figures below come from the commits named with them. The benches and CI ran on f118467.
+Figures below come from the commits named with them.
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +40.6 ps, hold +10.7 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, 3987884 |
-| Core clock, top | 943 ps at SS | placed, functional: -240.6 ps, 9 endpoints in one group | `make LEVEL=lz_cluster place`, f118467 (runs/lz_cluster_placement.rst) |
-| Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, f118467 |
+| Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, rebuild from de0d21e |
+| Core clock, top | 943 ps at SS | placed, functional: -39.0 ps, 2 endpoints (-15.2 ps at de0d21e) | `make LEVEL=lz_cluster place`, 4e4cdee (runs/lz_cluster_placement.rst) |
+| Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
-| Partition cells | about 24,000 | 21,535 synthesized, 25,072 placed (`MATCH_BYTES` = 24) | engine sign-off run, 3987884 |
-| Top cells | about 14,000 | 25,357 synthesized, 31,027 placed | f118467 |
+| Partition cells | about 24,000 | 21,535 synthesized, 25,073 placed (`MATCH_BYTES` = 24) | engine sign-off run, de0d21e |
+| Top cells | about 14,000 | 25,466 synthesized, 32,119 placed | de0d21e |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
-| Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, f118467 |
-| Clock insertion | at most 595 ps, flat | not measured flat; partition 158/168/182 ps (min/mean/max) at SS, trunk 276 ps to the partition pins at placement | runs/lz_engine_closure.rst, `trunk_latency.rpt` |
+| Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
+| Clock insertion | at most 595 ps, flat | not measured flat; partition 158/168/183 ps (min/mean/max) at SS; top branches 522 to 532 ps mean, latest top sink 607 ps, estimated at the tree stage | runs/lz_engine_closure.rst, runs/lz_cluster_clock_tree.rst |
 | Clock skew | at most 100 ps, flat | not measured flat; partition 24 ps at SS | runs/lz_engine_closure.rst |
 | SLVT share | at most 25% | 1.2% of partition cells | `make check-cells-lz_engine` |
 | Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass | `make check-cells-lz_engine` |
 | Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top not run | engine sign-off run (estimate: typical-only SRAM models) |
 | RC before routing against extraction | mean within 5%, 90% of nets within 15% | R -0.9%, 100%; C +0.2%, 68.7% (miss) | `make check-rc-lz_engine` |
-| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | 80.5, 54.2, 40.3 ps; sign-off 40.6 ps | `make check-margins-lz_engine` |
-| Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 10 chains, longest 598, not yet shifted | `make check-scan-lz_engine`, floorplan check |
+| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | 80.5, 54.2, 41.3 ps; sign-off 41.2 ps | `make check-margins-lz_engine` |
+| Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 658, shift passes at placement | `make check-scan-lz_engine`, `make check-scan-lz_cluster CHECK_STAGE=place`, 4e4cdee |
 | Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6 | engine sign-off run |
 | Port budgets | 400 / 380 ps, APB 4.5 ns | in the SDC, passing `signoff --early` on the top | CI |
 
@@ -92,6 +104,7 @@ The flow is driven by make, one Tcl script per stage, with a database saved afte
 | `make cts route finish gds` | clock tree, routing, fill and the GDS (partition) |
 | `make views VIEW_SOURCE=final` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make checks` | the project's own checks (`checks/checks.mk`) |
+| `make faults` | each of the top's own checks on a copy with one planted fault, passing only when the check fails |
 | `make signoff` | every level from a clean build, then `signoff run` and the own checks |
 
 A stage runs again only when the content of its inputs or settings changes. Runs use a fixed
