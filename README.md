@@ -47,7 +47,8 @@ Known weaknesses, each found by reading reports or code and not yet worked:
 - Global routing assigns wires over the engines to M3 and M5, which the engines block, although M7
   over them is almost empty; the cause inside the router was not found.
 - The top's band clock branches spread up to about 60 ps inside a band, and the latest top sink
-  reads 607 ps at SS against the 595 ps flat limit in the tree stage's estimate.
+  reads 644 ps at SS against the 595 ps flat limit in the tree stage's estimate at e9f1045, where
+  functional hold at FF also reads -45.7 ps before routing; neither was traced.
 - Two mutants of the engine survive and are argued equivalent (a busy term in the match length
   unit and a lookahead stream slot), not proved; sign-off's proof stops at 8 cycles.
 - The engine's `rst_n` input path carries two large hold delay cells (about 220 ps) on its way to the hash table's reset.
@@ -70,7 +71,7 @@ Figures below come from the commits named with them.
 | Top cells | about 14,000 | 25,466 synthesized, 32,119 placed | de0d21e |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
 | Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
-| Clock insertion | at most 595 ps, flat | not measured flat; partition 158/168/183 ps (min/mean/max) at SS; top branches 522 to 532 ps mean, latest top sink 607 ps, estimated at the tree stage | runs/lz_engine_closure.rst, runs/lz_cluster_clock_tree.rst |
+| Clock insertion | at most 595 ps, flat | not measured flat; partition 158/168/183 ps (min/mean/max) at SS; top branches 522 to 532 ps mean with the latest top sink at 607 ps (de0d21e placement), 644 ps at e9f1045, estimated at the tree stage | runs/lz_engine_closure.rst, runs/lz_cluster_clock_tree.rst |
 | Clock skew | at most 100 ps, flat | not measured flat; partition 24 ps at SS | runs/lz_engine_closure.rst |
 | SLVT share | at most 25% | 1.2% of partition cells | `make check-cells-lz_engine` |
 | Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass | `make check-cells-lz_engine` |
