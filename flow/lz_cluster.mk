@@ -60,6 +60,8 @@ PLACE_HOOK_FILES = $(PLACE_PRE_TCL) $(PLACE_REPORT_TCL) flow/lz_cluster/trunk_la
 # routing: signals up to M7, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# M8 with no capacity, so that global routing keeps M7 open over the partitions
+ROUTE_GUARD_LAYER = M8
 export ROUTE_PRE_TCL = flow/lz_cluster/route_pre.tcl
 ROUTE_HOOK_FILES = $(ROUTE_PRE_TCL)
 # the first routed top goes on to detailed routing with up to 60 ps of setup missed, and its last

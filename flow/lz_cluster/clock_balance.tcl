@@ -1,6 +1,7 @@
 # Each branch's sinks are brought to the partitions' mean sink arrival at the slow corner: the
 # partition clock pins' arrival plus the partition's own mean insertion from its routed run.
-# A branch that arrives early gets buffers ahead of its tap, one at a time.
+# A branch that arrives early gets buffers ahead of its tap, one at a time. The centre channel's
+# branch is short and takes the most (about ten at SS).
 set block [ord::get_db_block]
 set channel [open $::env(BUILD_DIR)/lz_engine/reports/route.rpt]
 set text [read $channel]
@@ -47,13 +48,16 @@ puts [format "clock balance: partition pins %.1f ps, partition insertion %.1f ps
 
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set added 0
-foreach region {west east north south} {
+if {![info exists ::clock_branch_regions]} {
+  error "no clock branches from the tree stage's first hook"
+}
+foreach region $::clock_branch_regions {
   set sinks [branch_sinks $region]
   set arrival [mean_arrival $sinks]
   set tap [$block findInst clock_tap_$region]
   lassign [$tap getLocation] tap_x tap_y
   set step 0
-  while {$arrival < $target - $::env(CLOCK_BALANCE_TOLERANCE) && $step < 12} {
+  while {$arrival < $target - $::env(CLOCK_BALANCE_TOLERANCE) && $step < 20} {
     set input [$tap findITerm A]
     set net [$input getNet]
     set buffer [odb::dbInst_create $block $delay_master clock_delay_${region}_$step]

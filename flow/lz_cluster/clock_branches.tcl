@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 # The top's registers and banks hang on one tap at the H-tree root until now. They are split
-# into the west band, the east band and the north and south bands, each fed from the root by a
-# branch of two buffers like the H-tree's fork and leaf, and the tree builder then builds a tree
-# below each branch's tap only.
+# into the west band, the east band, the north and south bands and the centre channel, each fed
+# from the root by a branch of two buffers like the H-tree's fork and leaf, and the tree builder
+# then builds a tree below each branch's tap only.
 set block [ord::get_db_block]
 set engine_master [[ord::get_db] findMaster lz_engine]
 set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
@@ -13,6 +13,8 @@ set array_x [dict get $outline array_x]
 set array_east [expr {$array_x + 3 * [dict get $outline column_pitch] + $engine_width}]
 set south_edge [dict get $outline south_row_y]
 set north_edge [expr {[dict get $outline north_row_y] + $engine_height}]
+set channel_south [expr {$south_edge + $engine_height}]
+set channel_north [dict get $outline north_row_y]
 
 set top_tap [$block findInst clock_top_tap]
 set root [$block findInst clock_root]
@@ -31,8 +33,12 @@ proc sink_location {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# sinks by region; the few in the channels go to the nearer band
-set regions {west east north south}
+# sinks by region. Those in the centre channel (the core reset synchronizer and the few registers
+# that placement puts between the rows) take a branch of their own: fed from the band branches,
+# they were reached across a partition and read up to 92 ps after the partitions' mean sink
+# arrival at the tree stage of e9f1045. The few in the channels between columns go to the nearer
+# band.
+set regions {west east north south middle}
 foreach region $regions {
   set region_sinks($region) {}
 }
@@ -45,6 +51,8 @@ foreach iterm [$top_net getITerms] {
     set region west
   } elseif {$x > $array_east} {
     set region east
+  } elseif {$y >= $channel_south && $y <= $channel_north} {
+    set region middle
   } elseif {$y > ($south_edge + $north_edge) / 2.0} {
     set region north
   } else {
@@ -71,6 +79,7 @@ lassign [$fork_east getLocation] fork_x fork_y
 set branch_start(east) [list [expr {[ord::dbu_to_microns $fork_x] + 3.0}] [ord::dbu_to_microns $fork_y] $root_net]
 set branch_start(north) [list [expr {$root_x - 3.0}] $root_y $root_net]
 set branch_start(south) [list [expr {$root_x + 3.0}] $root_y $root_net]
+set branch_start(middle) [list $root_x [expr {$root_y + 1.5}] $root_net]
 
 set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 proc branch_buffer {name master x y input_net} {
@@ -90,10 +99,16 @@ $root_net setDoNotTouch 0
 $trunk_net setDoNotTouch 0
 set ndr [$block findNonDefaultRule clock_trunk]
 set ::clock_tree_nets {}
+set ::clock_branch_regions {}
 foreach region $regions {
   if {[llength $region_sinks($region)] == 0} {
+    if {$region eq "middle"} {
+      puts "clock branch middle: no sinks in the centre channel, no branch"
+      continue
+    }
     error "no top clock sinks in the $region region"
   }
+  lappend ::clock_branch_regions $region
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $region_sinks($region) {

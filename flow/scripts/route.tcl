@@ -14,8 +14,19 @@ source_hook ROUTE_PRE_TCL
 # global route, which stops on any overflow
 set min_layer $::env(MIN_ROUTING_LAYER)
 set max_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $min_layer-$max_layer -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$max_layer
+# The global router closes its top layer over a block whose obstructions reach the layer below
+# (no wire there could leave upwards). Over the partitions, which block M1 to M6, that took all of
+# M7 at the top, and wires crossing them were put on M3 and M5 with overflow. A level that sets
+# ROUTE_GUARD_LAYER gives the router the next layer up with no capacity, so the top routing layer
+# stays open over its blocks and nothing is routed above it; detailed routing is held to the
+# level's own layers.
+set guard_layer [expr {[info exists ::env(ROUTE_GUARD_LAYER)] ? $::env(ROUTE_GUARD_LAYER) : ""}]
+set router_max_layer [expr {$guard_layer eq "" ? $max_layer : $guard_layer}]
+set_routing_layers -signal $min_layer-$router_max_layer -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $::env(ROUTE_ADJUSTMENT)
+if {$guard_layer ne ""} {
+  set_global_routing_layer_adjustment $guard_layer 1.0
+}
 global_route -congestion_report_file $result_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global route: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
@@ -43,7 +54,8 @@ write_db $result_dir/global_route.odb
 
 # a fixed thread count, so that runs repeat exactly
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $result_dir/reports/route_drc.rpt -verbose 1
+set layer_limits [expr {$guard_layer eq "" ? {} : [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]}]
+detailed_route -output_drc $result_dir/reports/route_drc.rpt -verbose 1 {*}$layer_limits
 set channel [open $result_dir/reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
