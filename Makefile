@@ -47,6 +47,11 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MEMORY_BUFFER CTS_CLOCK_PORT CTS_CLOCK_GA
 export MIN_CLOCK_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_START_SLACK ROUTE_THREADS ROUTE_GUARD_LAYER FILL_CELLS
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+# another level is built by a make of its own, which must see none of this level's settings in
+# its environment: a variable that its own file leaves unset would be taken from this level (the
+# top's hooks and scan settings reached the partition's stage keys that way)
+LEVEL_SETTINGS = $(filter-out MAKE% MFLAGS CURDIR SHELL,$(foreach v,$(.VARIABLES),$(if $(filter file override,$(origin $(v))),$(if $(findstring .,$(v)),,$(v)))))
+SUB_MAKE = env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE)
 TECH_FILES = $(TECH_DIR)/cells.tcl flow/tech/rc.tcl flow/scripts/open.tcl
 BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD_DIR)/$(block)/views/$(block).lef)
 # a level's scripts count from the floorplan on, except the hooks of later stages, which count from their own
@@ -212,25 +217,25 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_ss.lib
 	@test -f $@
 
 ci-place:
-	$(MAKE) LEVEL=lz_engine global_place
+	$(SUB_MAKE) LEVEL=lz_engine global_place
 
 ci-synth-top:
-	$(MAKE) LEVEL=lz_cluster synth
+	$(SUB_MAKE) LEVEL=lz_cluster synth
 
 $(BLOCK_VIEWS): FORCE
-	$(MAKE) LEVEL=$(notdir $(@D:/views=)) VIEW_SOURCE=final views
+	$(SUB_MAKE) LEVEL=$(notdir $(@D:/views=)) VIEW_SOURCE=final views
 
 # every level to GDS in order, the engine's routed views first (the top reads them), each level's sign-off run,
 # then the own checks; a level whose stage fails stops the target there
 SIGNOFF_THREADS ?= 8
 signoff:
 	@test "$(BUILD_DIR)" = build || { echo "make signoff: sign-off reads build/, so BUILD_DIR must be build"; exit 1; }
-	$(MAKE) LEVEL=lz_engine THREADS=$(SIGNOFF_THREADS) finish gds
-	$(MAKE) LEVEL=lz_engine THREADS=$(SIGNOFF_THREADS) VIEW_SOURCE=final views
+	$(SUB_MAKE) LEVEL=lz_engine THREADS=$(SIGNOFF_THREADS) finish gds
+	$(SUB_MAKE) LEVEL=lz_engine THREADS=$(SIGNOFF_THREADS) VIEW_SOURCE=final views
 	signoff run signoff/lz_engine.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) LEVEL=lz_cluster THREADS=$(SIGNOFF_THREADS) VIEW_SOURCE=final finish gds
+	$(SUB_MAKE) LEVEL=lz_cluster THREADS=$(SIGNOFF_THREADS) VIEW_SOURCE=final finish gds
 	signoff run signoff/lz_cluster.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) CHECK_THREADS=$(SIGNOFF_THREADS) checks
+	$(SUB_MAKE) CHECK_THREADS=$(SIGNOFF_THREADS) checks
 
 clean:
 	rm -rf $(RESULT_DIR)

@@ -8,6 +8,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # only sign-off holds scan off here. The flow leaves both inputs free, so that shift paths get hold repair.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # test_mode is static in each mode (low in func, high in shift), and sign-off holds it by case
+    # analysis in both, so no path from it is timed there. Left free here, it fans out across the
+    # die into the reset and bypass logic and read -450 ps at the tree stage, which repair cannot
+    # mend and which stopped the route stage's start check. Paths from the port are left untimed in
+    # the flow only; paths through the logic that it selects stay timed with either value. The
+    # cluster bench asserts that test_mode never changes while rst_n is high.
+    set_false_path -from [get_ports test_mode]
 }
 
 # derates

@@ -600,6 +600,12 @@ module lz_cluster_tb;
   always @(posedge rst_n)
     rise_time = $realtime;
 
+  // test_mode is a static mode input: the flow's constraints leave paths from it untimed, so it
+  // may change only while the core reset is asserted
+  always @(test_mode)
+    if (rst_n !== 1'b0)
+      fail("test_mode changed while rst_n was not low");
+
   task automatic load_stream(input int stream, input string name);
     int offset = 0;
     for (int block = 0; block < MAX_BLOCKS; block++) begin
