@@ -32,6 +32,11 @@ ROUTE_START_SLACK ?= 0
 ROUTE_THREADS ?= 8
 # a layer above the top routing layer that global routing sees with no capacity (flow/scripts/route.tcl)
 ROUTE_GUARD_LAYER ?=
+# a level that sets ECO = 1 gets a round of timing repair on its routed database (flow/scripts/eco.tcl),
+# and its finish stage reads that round's database
+ECO ?=
+ECO_SETUP_MARGIN ?= 10
+FINISH_SOURCE = $(if $(ECO),eco,route)
 FILL_CELLS ?= $(foreach tag,R L SL,DECAPx4_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -44,7 +49,7 @@ export PDN_M5_PITCH PDN_M6_PITCH SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_F
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PLACE_DENSITY PLACE_SETUP_MARGIN SLVT_REPAIR SLVT_CAP VIEW_SOURCE
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MEMORY_BUFFER CTS_CLOCK_PORT CTS_CLOCK_GATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN HOLD_MARGIN
-export MIN_CLOCK_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_START_SLACK ROUTE_THREADS ROUTE_GUARD_LAYER FILL_CELLS
+export MIN_CLOCK_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_START_SLACK ROUTE_THREADS ROUTE_GUARD_LAYER ECO_SETUP_MARGIN FINISH_SOURCE FILL_CELLS
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # another level is built by a make of its own, which must see none of this level's settings in
@@ -62,7 +67,7 @@ ROUTE_HOOK_FILES ?=
 STAGE_HOOK_FILES = $(GLOBAL_PLACE_HOOK_FILES) $(PLACE_HOOK_FILES) $(CTS_HOOK_FILES) $(ROUTE_HOOK_FILES)
 LEVEL_FILES = $(filter-out $(STAGE_HOOK_FILES),flow/$(LEVEL).mk $(wildcard $(LEVEL_DIR)/*.tcl))
 
-.PHONY: help tech rc synth floorplan pdn global_place place cts route finish gds views image ci-place ci-synth-top signoff clean FORCE
+.PHONY: help tech rc synth floorplan pdn global_place place cts route eco finish gds views image ci-place ci-synth-top signoff clean FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -75,6 +80,7 @@ help:
 	@echo "make place          repair, detailed placement and timing report"
 	@echo "make cts            clock tree, setup repair and hold repair"
 	@echo "make route          global route, repair, detailed route and extracted timing"
+	@echo "make eco            a round of timing repair and rerouting on the routed database (levels with ECO = 1)"
 	@echo "make finish         fill, final database, DEF and netlist"
 	@echo "make gds            final GDS streamed by KLayout"
 	@echo "make views          abstract LEF and SS, TT and FF timing models (VIEW_SOURCE=final: routed, with netlist, SPEF and SDC)"
@@ -173,9 +179,17 @@ $(RESULT_DIR)/route.key: $(RESULT_DIR)/cts.odb $(SDC_FILES) flow/scripts/route.t
 $(RESULT_DIR)/route.odb: $(RESULT_DIR)/route.key
 	$(call run,route,env CORNERS="ss ff" openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/scripts/route.tcl)
 
+eco: $(RESULT_DIR)/eco.odb
+
+$(RESULT_DIR)/eco.key: $(RESULT_DIR)/route.odb $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/report.tcl flow/scripts/shift_paths.tcl $(TECH_FILES) FORCE
+	$(call key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_GUARD_LAYER) $(ROUTE_THREADS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
+
+$(RESULT_DIR)/eco.odb: $(RESULT_DIR)/eco.key
+	$(call run,eco,env CORNERS="ss ff" openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/scripts/eco.tcl)
+
 finish: $(RESULT_DIR)/final.odb
 
-$(RESULT_DIR)/final.key: $(RESULT_DIR)/route.odb flow/scripts/finish.tcl $(TECH_FILES) FORCE
+$(RESULT_DIR)/final.key: $(RESULT_DIR)/$(FINISH_SOURCE).odb flow/scripts/finish.tcl $(TECH_FILES) FORCE
 	$(call key,$(FILL_CELLS))
 
 $(RESULT_DIR)/final.odb: $(RESULT_DIR)/final.key

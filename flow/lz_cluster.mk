@@ -67,6 +67,7 @@ ROUTE_HOOK_FILES = $(ROUTE_PRE_TCL)
 # the first routed top goes on to detailed routing with up to 60 ps of setup missed, and its last
 # misses are left to the scripted ECO on the routed database
 ROUTE_START_SLACK = -60
+ECO = 1
 
 # clock tree: a tree below each band's branch only, balanced to the partitions' mean sink arrival
 export CTS_PRE_TCL = flow/lz_cluster/clock_branches.tcl

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/open.tcl
 set result_dir $::env(RESULT_DIR)
-read_db $result_dir/route.odb
+# the routed database, or the ECO round's where the level has one
+read_db $result_dir/$::env(FINISH_SOURCE).odb
 
 # filler in every gap of every row, taps kept
 filler_placement $::env(FILL_CELLS)

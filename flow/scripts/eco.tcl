@@ -1,0 +1,117 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
+set result_dir $::env(RESULT_DIR)
+
+# One round of timing repair on the routed database, with the route stage's extracted
+# parasitics, then routing of what changed only. Cells that were there before stay where they
+# are; new and resized cells are legalized around them.
+read_db $result_dir/route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+source $::env(FLOW_DIR)/scripts/shift_paths.tcl
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/tech/rc.tcl
+apply_dont_use
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $result_dir/route.spef
+}
+puts "eco start: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
+
+# the route stage's layers, with its guard layer
+set min_layer $::env(MIN_ROUTING_LAYER)
+set max_layer $::env(MAX_ROUTING_LAYER)
+set guard_layer [expr {[info exists ::env(ROUTE_GUARD_LAYER)] ? $::env(ROUTE_GUARD_LAYER) : ""}]
+set router_max_layer [expr {$guard_layer eq "" ? $max_layer : $guard_layer}]
+set_routing_layers -signal $min_layer-$router_max_layer -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $::env(ROUTE_ADJUSTMENT)
+if {$guard_layer ne ""} {
+  set_global_routing_layer_adjustment $guard_layer 1.0
+}
+
+# every cell's master and every net's pin count, to find what the repair changes
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pin_counts [dict create]
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [llength [$net getITerms]]
+}
+
+global_route -start_incremental
+unset_dont_use $cells(hold)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5
+set_dont_use $cells(hold)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 5
+
+# unchanged cells are held while the new and resized ones are legalized around them
+set held {}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed_cells $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# the wires of every net on a new or resized cell, and of every net whose pins changed, are taken
+# out and routed again
+set touched [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+set removed [expr {[dict size $masters] + [llength $changed_cells] - [llength [$block getInsts]]}]
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed_cells] cells new or resized, $removed removed, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $result_dir/reports/congestion_eco.rpt
+
+set_thread_count $::env(ROUTE_THREADS)
+set layer_limits [expr {$guard_layer eq "" ? {} : [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]}]
+detailed_route -output_drc $result_dir/reports/eco_drc.rpt -verbose 1 {*}$layer_limits
+set channel [open $result_dir/reports/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco detailed route violations: $violations"
+write_db $result_dir/eco.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(rcx_rules)
+write_spef $result_dir/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $result_dir/eco.spef
+}
+write_stage_report eco
+set channel [open $result_dir/reports/eco.rpt a]
+puts $channel "route_violations $violations"
+puts $channel "eco_nets_rerouted [dict size $touched]"
+close $channel
