@@ -8,7 +8,7 @@ lz_engine,excepted_endpoints,0
 lz_engine,exceptions,4
 lz_engine,hold_slack_ns,0.010506
 lz_engine,period_ns,0.943
-lz_engine,power_mw,76.6822
+lz_engine,power_mw,76.7217
 lz_engine,setup_slack_ns,0.041175
 lz_engine,synth_cells,21535
 lz_engine,timed_endpoints,20260
