@@ -24,8 +24,10 @@ BLOCK_NETLIST = $(call STAGE_NETLIST,lz_engine,$(CHECK_BLOCK_STAGE))
 BLOCK_WRITTEN = $(call STAGE_WRITTEN,lz_engine,$(CHECK_BLOCK_STAGE))
 CHECK_DATABASE = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb
 
-# utilization counts cells, taps and macros of the routed level, before the fill
-CHECK_UNFILLED = $(CHECK_BUILD)/$(1)/$(if $(filter final,$(CHECK_STAGE)),route,$(CHECK_STAGE)).odb
+# utilization counts cells, taps and macros of the routed level, before the fill: the ECO round's
+# database at the top, which has one (ECO = 1 in flow/lz_cluster.mk)
+ECO_LEVELS = lz_cluster
+CHECK_UNFILLED = $(CHECK_BUILD)/$(1)/$(if $(filter final,$(CHECK_STAGE)),$(if $(filter $(ECO_LEVELS),$(1)),eco,route),$(CHECK_STAGE)).odb
 SIGNOFF_CORNER = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # runs a check with its full output in a log and shows the verdict lines

@@ -64,9 +64,11 @@ export MAX_ROUTING_LAYER = M7
 ROUTE_GUARD_LAYER = M8
 export ROUTE_PRE_TCL = flow/lz_cluster/route_pre.tcl
 ROUTE_HOOK_FILES = $(ROUTE_PRE_TCL)
-# the first routed top goes on to detailed routing with up to 60 ps of setup missed, and its last
-# misses are left to the scripted ECO on the routed database
-ROUTE_START_SLACK = -60
+# the first routed top goes on to detailed routing with up to 150 ps of setup missed, and its last
+# misses are left to the scripted ECO on the routed database. At global route of 487143d's tree the
+# clock read 70 ps later on average than at the tree stage (mean sink 590 against 520 ps at SS),
+# where the partition's read 4% later and its extraction 2% earlier; the worst path was -124.8 ps.
+ROUTE_START_SLACK = -150
 ECO = 1
 
 # clock tree: a tree below each band's branch only, balanced to the partitions' mean sink arrival

@@ -98,3 +98,18 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each asynchronous reset enters its own two-flop synchronizer"
+
+# the project's own checks of the top, each failing on one planted fault
+[[fault]]
+name = "engine_scan_enable_open"
+build = "python3 checks/faults/plant.py scan_enable build/lz_engine/final.v"
+command = "make check-scan-lz_cluster CHECK_THREADS=4"
+says = "the simulation disagrees with the netlist"
+needs = ["build/lz_cluster/final.v", "build/lz_engine/final.v"]
+
+[[fault]]
+name = "egress_valid_unreset"
+build = "python3 checks/faults/plant.py register_data build/lz_cluster/synth.v 'm_axis_tvalid$'"
+command = "make check-reset-lz_cluster"
+says = "FAIL m_axis_tvalid: unknown"
+needs = ["build/lz_cluster/synth.v", "build/lz_engine/synth.v"]

@@ -96,8 +96,11 @@ puts "eco: [llength $changed_cells] cells new or resized, $removed removed, [dic
 global_route -end_incremental -congestion_report_file $result_dir/reports/congestion_eco.rpt
 
 set_thread_count $::env(ROUTE_THREADS)
-set layer_limits [expr {$guard_layer eq "" ? {} : [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]}]
-detailed_route -output_drc $result_dir/reports/eco_drc.rpt -verbose 1 {*}$layer_limits
+# detailed routing is held to the level's own layers (it takes them from set_routing_layers)
+if {$guard_layer ne ""} {
+  set_routing_layers -signal $min_layer-$max_layer -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$max_layer
+}
+detailed_route -output_drc $result_dir/reports/eco_drc.rpt -verbose 1
 set channel [open $result_dir/reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
