@@ -236,7 +236,9 @@ that root an H-tree in the centre channel reaches the eight partition clock pins
 length, 117.5 um to the middle of each pair of columns and 58.75 um on to each column, about
 176 um, where one leaf buffer feeds the facing clock pins of the north and south partitions.
 Branches of matched wire length from the same root feed the two row bands, the west band and the
-east band. The trunk and the H-tree run on M6 and M7 with a double-width, double-spacing rule, with
+east band. The few registers in the centre channel (the core reset synchronizer among them) take a
+short fifth branch from the root, brought to the partitions' mean sink arrival by buffers, as the
+partition's own tree is. The trunk and the H-tree run on M6 and M7 with a double-width, double-spacing rule, with
 BUFx16f repeaters (LVT) at most 200 um apart. Sharing the trunk and matching wire rather than buffer delay keeps the
 top's registers on the partitions' arrival at every corner, because buffers speed up about twice
 as much as wires from SS to FF.

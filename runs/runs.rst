@@ -238,6 +238,36 @@ Area is standard cells, taps and macros over the core.
      - not run
      - 36,342
      - 135,756 (69.0)
+   * - lz_cluster
+     - e68e2f8
+     - placement, flow figures
+     - +80.1
+     - 0
+     - -10.9
+     - not run
+     - not run
+     - 31,234
+     - 135,014 (69.0)
+   * - lz_cluster
+     - e68e2f8
+     - clock tree, flow figures
+     - +38.9
+     - 0
+     - +13.5
+     - not run
+     - not run
+     - 35,041
+     - 135,448 (69.0)
+   * - lz_cluster
+     - 98bfb5d
+     - global route, flow figures
+     - -124.8
+     - -903
+     - +9.1
+     - 0
+     - not run (detailed routing unfinished)
+     - 37,048
+     - 135,805 (69.0)
 
 Records:
 
@@ -251,3 +281,5 @@ Records:
   utilization, worst paths and the scan chain length.
 * lz_cluster_clock_tree.rst: the top's band clock branches and their balance, hold cells at input
   ports, and the global routing overflow over the engines.
+* lz_cluster_route.rst: the global router's closed top layer over the partitions and the guard
+  layer, the centre channel's clock branch, ``test_mode`` in the flow, and the top's global route.

@@ -1,0 +1,95 @@
+Routing of lz_cluster
+=====================
+
+The top was routed through ``make LEVEL=lz_cluster route`` (tree stage 4 threads, routing 8
+threads) on the engine's routed views, from the placement of e68e2f8.
+
+Global routing over the partitions
+----------------------------------
+
+Global routing of the e9f1045 tree database ended with 34,901 gcells of overflow on M3 and M5
+over the partitions, while M7 over them stayed almost empty. The router's resource table showed
+the cause: M7 lost as large a share of its tracks as M3 (1.84 of 5.4 million, about the
+partitions' share of the die), although the partitions obstruct only M1 to M6. The global
+router closes its top routing layer over a block whose obstructions reach the layer below it,
+since a wire there could not leave upwards. With M7 the top layer, all of M7 over the array was
+closed, and the 2D router saw no vertical capacity there at all (the congestion report read
+``capacity:0`` over each partition).
+
+The route stage now gives the router M8 as well, with a layer adjustment of 1.0 (no capacity),
+and holds detailed routing to M2-M7 (``ROUTE_GUARD_LAYER = M8``, flow/scripts/route.tcl). With
+five of its extra iterations on the same database, overflow fell to 114 gcells (all in the west
+band, horizontal), and M7 had 1.93 million tracks. The route stage on the tree of 487143d, and
+on that of e68e2f8, ended global routing with no overflow (7 and 16 minutes). The engine, which
+sets no guard layer, rebuilt its route stage byte-identical.
+
+Centre channel sinks
+--------------------
+
+At the tree stage of e9f1045 the latest top sinks (up to 644 ps at SS) were 20 registers in the
+centre channel, among them the core reset synchronizer and a few of the merge's, which the north
+and south band branches reached across a partition. A fifth branch from the root now feeds the
+centre channel (flow/lz_cluster/clock_branches.tcl); on the same placement its sinks read 538 to
+560 ps against the 554 ps target, and the latest sink of the tree stage 580.6 ps.
+
+``test_mode`` in the flow
+-------------------------
+
+The flow left ``test_mode`` free, as it does ``scan_en``, and its paths into the reset and bypass
+logic read -450 ps at the tree stage, which repair could not mend. Sign-off holds it by case
+analysis in both modes, so the flow's functional SDC now leaves paths from the port untimed,
+with a bench assertion that it does not change while ``rst_n`` is high. Placement of e68e2f8 then
+read +80.1 ps of setup at SS (+38.9 ps after the tree, hold +13.5 ps at FF), against -39.0 ps
+at 4e4cdee.
+
+Global route of e68e2f8
+-----------------------
+
+``make LEVEL=lz_cluster route`` at 98bfb5d's settings (the route stage's global part, then its
+detailed part from the saved global route database, since this OpenROAD refused
+``detailed_route -bottom_routing_layer`` and the stage stopped there once). Figures from the stage
+reports (flow constraints, both modes, SS setup and FF hold, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Cells
+     - Latest sink (SS)
+     - Mean sink (SS)
+   * - placement
+     - +80.1
+     - -10.9
+     - 31,234
+     -
+     -
+   * - clock tree
+     - +38.9
+     - +13.5
+     - 35,041
+     - 574.8
+     - 519.7
+   * - global route, after repair
+     - -124.8 (TNS -902.8)
+     - +9.1
+     - 37,048
+     - 672.3
+     - 590.5
+
+Global routing ended with no overflow (M2 31%, M7 6% used). Before repair it read -211.5 ps of
+setup and -101.1 ps of hold, on 1,212 hold endpoints; repair added 1,300 buffers for slew and the
+hold cells. The worst path after repair runs from ``arbiter.read_a_row[7]`` to a staging bank's
+read address through four HB4 hold cells of about 640 ps together, with its launch register
+clocked 50 ps after the bank.
+
+The clock read later than at the tree stage because the trunk, the root net and the band
+branches, which carry the double-width rule for M6 and M7, were routed on M4 and M5 within the
+clock range M4 to M7. A global route of the same tree (build/lead, not committed) read the branch
+means 19 to 53 ps later than the placement estimate, and the guides put the root's net 252 um on
+M4, the north branch 132 um on M5.
+
+Detailed routing started with the stage's 8 threads and had 14,879 violations after its first
+pass, after about 20 minutes; it was still running when the working session ended, so the top
+has no routed database yet.

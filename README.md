@@ -11,50 +11,59 @@ table, nine-cycle lookup chain, token packer and a 4 KB output buffer) and is ha
 placed eight times. The top `lz_cluster` holds twelve staging banks, the slot allocator, the
 priming arbiter with its two read lanes, the output merge, the APB slave and the resets.
 
-![placed lz_cluster](runs/lz_cluster_place.png)
+![lz_cluster after the clock tree](runs/lz_cluster_cts.png)
 
-The placed top at de0d21e: twelve staging banks in the west band, the eight `lz_engine` copies in
-two rows (north R0, south MX), and the bands and the east band between and around them
-(runs/lz_cluster_placement.rst). The routed partition is in runs/lz_engine_route.png.
+The top after its clock tree at e68e2f8: twelve staging banks in the west band, the eight
+`lz_engine` copies in two rows (north R0, south MX), and the bands and the east band between and
+around them (runs/lz_cluster_route.rst; the placement at de0d21e is in runs/lz_cluster_place.png).
+The routed partition is in runs/lz_engine_route.png.
 
 ## Status
 
-**Not signed off.** The partition passes its own sign-off. The top meets its placed-timing aim and
-has its clock tree, but its global routing does not converge yet, so it has no routed database,
-GDS or sign-off run.
+**Not signed off.** The partition passes its own sign-off. The top is placed, has its clock tree
+and is globally routed with no overflow, but its detailed routing was not finished, so it has no
+routed database, GDS or sign-off run yet.
 
-- `lz_engine`: `signoff run signoff/lz_engine.toml` gives SIGNOFF PASS on its rebuild from
-  de0d21e (engine RTL unchanged since 75040af), recorded in runs/signoff.csv. Of the project's own
-  checks on it, scan shift, four-state reset, stage margins and cell use pass, and three of them
-  are shown failing on a planted fault by sign-off's `faults` check. The wire capacitance used
-  before routing misses its correlation target, and that stands in signoff/pending.
-- `lz_cluster`: placed through make on the engine's routed views with functional setup at SS of
-  -39.0 ps at 4e4cdee (-15.2 ps at de0d21e), within the -47 ps aim. Its 74 scan chains shift
-  through at placement. The clock tree builds four band branches balanced to the partitions' mean
-  sink arrival (runs/lz_cluster_clock_tree.rst). Global routing leaves about 10,000 gcells of
-  overflow on 47 nets that cross the engines on M3 and M5 from repair buffers in the centre
-  channel, so every layout and timing check of the top stands open in signoff/pending, as do the
-  flat timing and flat insertion and skew checks.
+- `lz_engine`: `signoff run signoff/lz_engine.toml` gives SIGNOFF PASS at d8d6116 (engine RTL
+  unchanged since 75040af), recorded in runs/signoff.csv. Of the project's own checks on it, scan
+  shift, four-state reset, stage margins and cell use pass, and three of them are shown failing
+  on a planted fault by sign-off's `faults` check. The wire capacitance used before routing misses
+  its correlation target, and that stands in signoff/pending.
+- `lz_cluster` at e68e2f8 through make: functional setup at SS +80.1 ps placed and +38.9 ps after
+  the tree (hold +13.5 ps at FF, latest sink 574.8 ps at SS in the tree stage's estimate).
+  Global routing ends with no overflow, since the router now keeps M7 open over the engines
+  (runs/lz_cluster_route.rst), but reads -124.8 ps of setup at SS after repair, with the clock
+  about 70 ps later than at the tree stage (the latest sink at 672 ps, over the 595 ps limit).
+  Detailed routing ran past the end of the working session (14,879 violations after its first
+  pass), so every layout and timing check of the top stands open in signoff/pending, as do the
+  flat timing and flat insertion and skew checks. The ECO stage on the routed database
+  (`make eco`) is written but has not run.
 - The locked planned sizes (`cells`) read 48,000 for the partition and 28,000 for the top, twice
   the 24,000 and 14,000 of the partition hand-off sheet. The sheet's figures were used to set
-  `MATCH_BYTES` and the outline.
+  `MATCH_BYTES` and the outline. The top's 37,048 cells at global route are over both.
 
 Known weaknesses, each found by reading reports or code and not yet worked:
 
+- At global route the clock trunk, root and band branch nets, which carry the double-width rule
+  for M6 and M7, lie on M4 and M5 (the root's net 252 um on M4), since the clock layer range is
+  M4 to M7; the tree reads about 70 ps later than at the tree stage. Keeping those nets on M6 and
+  M7 (a clock range of M6 to M7, or a layer range for them alone) was not tried.
+- The worst path at global route is a staging bank's read address from the arbiter, with four
+  hold cells (about 640 ps) that hold repair put there against the estimated clock.
+- The top's detailed routing had 14,879 violations after its first pass, more than its size
+  suggests; where they lie was not read.
 - The core reset synchronizer and stretcher stand in the centre channel rather than the west band,
-  so that the stretcher's combinational next state reaches the ingress and the egress in one cycle;
-  that path is the top's worst at placement (-39.0 ps).
-- Global routing assigns wires over the engines to M3 and M5, which the engines block, although M7
-  over them is almost empty; the cause inside the router was not found.
-- The top's band clock branches spread up to about 60 ps inside a band, and the latest top sink
-  reads 644 ps at SS against the 595 ps flat limit in the tree stage's estimate at e9f1045, where
-  functional hold at FF also reads -45.7 ps before routing; neither was traced.
+  so that the stretcher's combinational next state reaches the ingress and the egress in one
+  cycle. They and the few other registers there are clocked by a branch of their own.
+- The flow leaves paths from `test_mode` untimed (sign-off holds it by case analysis in both
+  modes); the cluster bench asserts that it only changes while `rst_n` is low.
 - Two mutants of the engine survive and are argued equivalent (a busy term in the match length
   unit and a lookahead stream slot), not proved; sign-off's proof stops at 8 cycles.
 - The engine's `rst_n` input path carries two large hold delay cells (about 220 ps) on its way to the hash table's reset.
 - `test_mode` and `scan_en` high are never simulated in the functional bench runs; shift is covered only by the scan shift check.
 - CI's early run of the top reads no engine Liberty, so paths into and out of the engines are judged only at placement.
 - The stage margin check reads the sign-off report, so it cannot be a fault row of the sign-off run that writes that report; it was seen failing on a bad input by hand only.
+- The top's scan shift check last ran on the placement of 4e4cdee; the placement has changed since.
 
 Figures below come from the commits named with them.
 
@@ -62,16 +71,16 @@ Figures below come from the commits named with them.
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, rebuild from de0d21e |
-| Core clock, top | 943 ps at SS | placed, functional: -39.0 ps, 2 endpoints (-15.2 ps at de0d21e) | `make LEVEL=lz_cluster place`, 4e4cdee (runs/lz_cluster_placement.rst) |
+| Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, d8d6116 |
+| Core clock, top | 943 ps at SS | functional: +80.1 ps placed, +38.9 ps after the tree; -124.8 ps at global route (flow estimate, both modes) | `make LEVEL=lz_cluster route`, e68e2f8 and 98bfb5d (runs/lz_cluster_route.rst) |
 | Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
 | Partition cells | about 24,000 | 21,535 synthesized, 25,073 placed (`MATCH_BYTES` = 24) | engine sign-off run, de0d21e |
-| Top cells | about 14,000 | 25,466 synthesized, 32,119 placed | de0d21e |
+| Top cells | about 14,000 | 25,466 synthesized, 31,234 placed, 37,048 at global route | e68e2f8 |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
 | Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
-| Clock insertion | at most 595 ps, flat | not measured flat; partition 158/168/183 ps (min/mean/max) at SS; top branches 522 to 532 ps mean with the latest top sink at 607 ps (de0d21e placement), 644 ps at e9f1045, estimated at the tree stage | runs/lz_engine_closure.rst, runs/lz_cluster_clock_tree.rst |
+| Clock insertion | at most 595 ps, flat | not measured flat; partition 158/168/183 ps (min/mean/max) at SS; top latest sink 574.8 ps at SS at the tree stage and 672.3 ps at global route (estimates, e68e2f8) | runs/lz_engine_closure.rst, runs/lz_cluster_route.rst |
 | Clock skew | at most 100 ps, flat | not measured flat; partition 24 ps at SS | runs/lz_engine_closure.rst |
 | SLVT share | at most 25% | 1.2% of partition cells | `make check-cells-lz_engine` |
 | Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass | `make check-cells-lz_engine` |
@@ -79,7 +88,7 @@ Figures below come from the commits named with them.
 | RC before routing against extraction | mean within 5%, 90% of nets within 15% | R -0.9%, 100%; C +0.2%, 68.7% (miss) | `make check-rc-lz_engine` |
 | Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | 80.5, 54.2, 41.3 ps; sign-off 41.2 ps | `make check-margins-lz_engine` |
 | Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 658, shift passes at placement | `make check-scan-lz_engine`, `make check-scan-lz_cluster CHECK_STAGE=place`, 4e4cdee |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6 | engine sign-off run |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top globally routed on M2 to M7, with M8 given no capacity | engine sign-off run; top route stage, 98bfb5d |
 | Port budgets | 400 / 380 ps, APB 4.5 ns | in the SDC, passing `signoff --early` on the top | CI |
 
 ## Use
@@ -102,7 +111,8 @@ The flow is driven by make, one Tcl script per stage, with a database saved afte
 | `make synth` | Yosys synthesis of `LEVEL` (`lz_engine` by default, or `LEVEL=lz_cluster`) |
 | `make floorplan pdn` | outline, macros, pins, taps and power grid |
 | `make global_place place` | scan flops, chains by location, placement and repair |
-| `make cts route finish gds` | clock tree, routing, fill and the GDS (partition) |
+| `make cts route finish gds` | clock tree, routing, fill and the GDS |
+| `make eco` | one round of timing repair and rerouting on the routed database, read by `finish` (the top, `ECO = 1`) |
 | `make views VIEW_SOURCE=final` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make checks` | the project's own checks (`checks/checks.mk`) |
 | `make faults` | each of the top's own checks on a copy with one planted fault, passing only when the check fails |
