@@ -71,12 +71,14 @@ def main():
     parser.add_argument("--final", required=True, help="final netlist")
     parser.add_argument("--hold-prefix", required=True, help="instance name prefix that hold repair gives its cells")
     parser.add_argument("--clock", action="append", default=[], help="clock input port")
+    parser.add_argument("--block-synth", action="append", default=[], help="a hardened block's synthesized netlist, read as its model")
+    parser.add_argument("--block-final", action="append", default=[], help="a hardened block's final netlist, read as its model")
     args = parser.parse_args()
 
     print(f"{args.level}: {args.final}, synthesized {args.synth}")
     try:
-        final = load([args.final], args.level, ROOT)
-        synthesized = load([args.synth], args.level, ROOT)
+        final = load([args.final] + args.block_final, args.level, ROOT)
+        synthesized = load([args.synth] + args.block_synth, args.level, ROOT)
     except NetlistError as error:
         print(f"FAIL inputs: {error}")
         return 1

@@ -25,8 +25,8 @@ BLOCK_WRITTEN = $(call STAGE_WRITTEN,lz_engine,$(CHECK_BLOCK_STAGE))
 CHECK_DATABASE = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb
 
 # utilization counts cells, taps and macros of the routed level, before the fill: the ECO round's
-# database at the top, which has one (ECO = 1 in flow/lz_cluster.mk)
-ECO_LEVELS = lz_cluster
+# database for a level listed here (none while the top's ECO round is off in flow/lz_cluster.mk)
+ECO_LEVELS =
 CHECK_UNFILLED = $(CHECK_BUILD)/$(1)/$(if $(filter final,$(CHECK_STAGE)),$(if $(filter $(ECO_LEVELS),$(1)),eco,route),$(CHECK_STAGE)).odb
 SIGNOFF_CORNER = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
@@ -113,8 +113,10 @@ check-margins-%:
 # threshold voltage mix, clock-net cells and delay cells
 check-cells: $(foreach level,$(CHECK_LEVELS),check-cells-$(level))
 
+# the top reads the engine's netlists as the models of its copies, whose own cells are counted in the engine's run
+CELLS_BLOCKS_lz_cluster = --block-synth $(CHECK_BUILD)/lz_engine/synth.v --block-final $(BLOCK_NETLIST)
 check-cells-%: $(call CHECK_WRITTEN,%)
-	$(call check_run,cells-$*,python3 checks/cell_use.py $* --synth $(CHECK_BUILD)/$*/synth.v --final $(call CHECK_NETLIST,$*) --hold-prefix $(HOLD_PREFIX))
+	$(call check_run,cells-$*,python3 checks/cell_use.py $* --synth $(CHECK_BUILD)/$*/synth.v --final $(call CHECK_NETLIST,$*) --hold-prefix $(HOLD_PREFIX) $(CELLS_BLOCKS_$*))
 
 # planted faults of the top's checks: each check runs on a copy of its input with one fault planted
 # by checks/faults/plant.py, and the case passes only when the check fails with the line named

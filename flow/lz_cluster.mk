@@ -69,7 +69,10 @@ ROUTE_HOOK_FILES = $(ROUTE_PRE_TCL)
 # clock read 70 ps later on average than at the tree stage (mean sink 590 against 520 ps at SS),
 # where the partition's read 4% later and its extraction 2% earlier; the worst path was -124.8 ps.
 ROUTE_START_SLACK = -150
-ECO = 1
+# The ECO round (flow/scripts/eco.tcl) stopped in its first run on the routed top with RSZ-0074
+# (setup repair could not build a net's tree from the global routes read back from the routed
+# database), so it stays off until that is mended: the finish stage reads route.odb.
+ECO =
 
 # clock tree: a tree below each band's branch only, balanced to the partitions' mean sink arrival
 export CTS_PRE_TCL = flow/lz_cluster/clock_branches.tcl

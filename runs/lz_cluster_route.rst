@@ -90,6 +90,37 @@ clock range M4 to M7. A global route of the same tree (build/lead, not committed
 means 19 to 53 ps later than the placement estimate, and the guides put the root's net 252 um on
 M4, the north branch 132 um on M5.
 
-Detailed routing started with the stage's 8 threads and had 14,879 violations after its first
-pass, after about 20 minutes; it was still running when the working session ended, so the top
-has no routed database yet.
+Detailed routing (8 threads) took 56 minutes: 14,879 violations after its first pass, 1,831
+after its second, none at the end. Extracted, at 98bfb5d's settings (flow constraints, both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route
+     - Routed, extracted
+   * - setup WNS at SS (ps)
+     - -124.8
+     - -162.7 (TNS -1,352)
+   * - hold WNS at FF (ps)
+     - +9.1
+     - -54.6 (TNS -1,089)
+   * - mean / latest sink at SS (ps)
+     - 590.5 / 672.3
+     - 628.2 / 772.3
+   * - latest sink at FF (ps)
+     - 480.0
+     - 571.7
+
+Both worst paths come from the clock. The worst setup path runs from ``merge.tag_index[3]``, in
+the centre channel, clocked at 651 ps, to ``event_pipe.stage_band[26]`` in the north band,
+clocked at 561 ps, with 1 ns of buffered wire between them. The worst hold path is a scan link from
+``merge.reset_middle`` (centre branch, 406 ps at FF) to a north band register (569 ps at FF).
+The trunk, root and branch nets, which the plan puts on M6 and M7, lie on M4 and M5.
+
+A global route of the same tree with the clock range M6 to M7 (build/lead, not committed, placement
+estimate of the tree stage unchanged) read the partition clock pins at 284 ps instead of 382 ps,
+and the branch means at 431 to 490 ps instead of 545 to 587 ps: the tree is then about 100 ps
+faster, but its branches, balanced against the tree stage's M5 estimate, spread by 60 ps. Routing
+the clock on M6 and M7 and balancing the branches against that is the next change; it was not made
+in this run.
