@@ -20,38 +20,45 @@ The routed partition is in runs/lz_engine_route.png.
 
 ## Status
 
-**Not signed off.** The partition passes its own sign-off. The top is placed, has its clock tree
-and is globally routed with no overflow, but its detailed routing was not finished, so it has no
-routed database, GDS or sign-off run yet.
+**Not signed off.** The partition passes its own sign-off. The top is routed through to its GDS
+with no routing violations and has had its first full sign-off run, which it does not pass: its
+clock tree, setup and hold, slew, static drop and scan crossings stand open in signoff/pending.
 
 - `lz_engine`: `signoff run signoff/lz_engine.toml` gives SIGNOFF PASS at d8d6116 (engine RTL
   unchanged since 75040af), recorded in runs/signoff.csv. Of the project's own checks on it, scan
   shift, four-state reset, stage margins and cell use pass, and three of them are shown failing
   on a planted fault by sign-off's `faults` check. The wire capacitance used before routing misses
   its correlation target, and that stands in signoff/pending.
-- `lz_cluster` at e68e2f8 through make: functional setup at SS +80.1 ps placed and +38.9 ps after
-  the tree (hold +13.5 ps at FF, latest sink 574.8 ps at SS in the tree stage's estimate).
-  Global routing ends with no overflow, since the router now keeps M7 open over the engines
-  (runs/lz_cluster_route.rst), but reads -124.8 ps of setup at SS after repair, with the clock
-  about 70 ps later than at the tree stage (the latest sink at 672 ps, over the 595 ps limit).
-  Detailed routing ran past the end of the working session (14,879 violations after its first
-  pass), so every layout and timing check of the top stands open in signoff/pending, as do the
-  flat timing and flat insertion and skew checks. The ECO stage on the routed database
-  (`make eco`) is written but has not run.
+- `lz_cluster` at 98bfb5d through make (the route stage's detailed part run from its saved global
+  route database, runs/lz_cluster_route.rst): functional setup at SS +80.1 ps placed and +38.9 ps
+  after the tree; global routing ends with no overflow, since the router now keeps M7 open over
+  the engines; detailed routing ends with no violations. Extracted, sign-off reads setup -162.2 ps
+  at SS and hold -37.5 ps at TT, and flat across the hierarchy the latest clock sink is 762 ps at
+  SS (limit 595) with 224 ps of skew (limit 100). The clock's trunk and branches were routed on M4
+  and M5, not M6 and M7, and the branches were balanced against the tree stage's estimate. The
+  static drop is 4.6% on VDD and 5.0% on VSS at the engines (limit 2.4%). Scan shift passes
+  through all 74 chains of the routed netlists, the four-state reset check and cell use pass, and
+  routing, LVS, gate-level simulation, equivalence, power and the placement checks pass in
+  sign-off. The ECO round on the routed database (`make eco`) stopped on its first run
+  (RSZ-0074) and is held off (`ECO =` in flow/lz_cluster.mk).
 - The locked planned sizes (`cells`) read 48,000 for the partition and 28,000 for the top, twice
   the 24,000 and 14,000 of the partition hand-off sheet. The sheet's figures were used to set
   `MATCH_BYTES` and the outline. The top's 37,048 cells at global route are over both.
 
 Known weaknesses, each found by reading reports or code and not yet worked:
 
-- At global route the clock trunk, root and band branch nets, which carry the double-width rule
-  for M6 and M7, lie on M4 and M5 (the root's net 252 um on M4), since the clock layer range is
-  M4 to M7; the tree reads about 70 ps later than at the tree stage. Keeping those nets on M6 and
-  M7 (a clock range of M6 to M7, or a layer range for them alone) was not tried.
+- The clock trunk, root and band branch nets, which carry the double-width rule for M6 and M7, lie
+  on M4 and M5 (the root's net 252 um on M4), since the clock layer range is M4 to M7; the tree
+  reads about 70 ps later at global route than at the tree stage, and later still extracted. A
+  global route with the clock range M6 to M7 read the tree about 100 ps faster but its branches
+  60 ps apart, since they were balanced against the M5 estimate; routing the clock on M6 and M7
+  and balancing against that was not tried through the flow.
 - The worst path at global route is a staging bank's read address from the arbiter, with four
   hold cells (about 640 ps) that hold repair put there against the estimated clock.
 - The top's detailed routing had 14,879 violations after its first pass, more than its size
-  suggests; where they lie was not read.
+  suggests, and took 56 minutes; where the first violations lay was not read.
+- The ECO round stops in setup repair with RSZ-0074 (no tree from the global routes read back for
+  a net) on the routed top, so the stage is written but has never finished.
 - The core reset synchronizer and stretcher stand in the centre channel rather than the west band,
   so that the stretcher's combinational next state reaches the ingress and the egress in one
   cycle. They and the few other registers there are clocked by a branch of their own.
@@ -63,7 +70,6 @@ Known weaknesses, each found by reading reports or code and not yet worked:
 - `test_mode` and `scan_en` high are never simulated in the functional bench runs; shift is covered only by the scan shift check.
 - CI's early run of the top reads no engine Liberty, so paths into and out of the engines are judged only at placement.
 - The stage margin check reads the sign-off report, so it cannot be a fault row of the sign-off run that writes that report; it was seen failing on a bad input by hand only.
-- The top's scan shift check last ran on the placement of 4e4cdee; the placement has changed since.
 
 Figures below come from the commits named with them.
 
@@ -72,7 +78,7 @@ Figures below come from the commits named with them.
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
 | Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, d8d6116 |
-| Core clock, top | 943 ps at SS | functional: +80.1 ps placed, +38.9 ps after the tree; -124.8 ps at global route (flow estimate, both modes) | `make LEVEL=lz_cluster route`, e68e2f8 and 98bfb5d (runs/lz_cluster_route.rst) |
+| Core clock, top | 943 ps at SS | sign-off (extracted): setup -162.2 ps at SS, hold -37.5 ps at TT (miss); flow: +80.1 ps placed, +38.9 ps after the tree, -124.8 ps at global route | `signoff run signoff/lz_cluster.toml` and `make LEVEL=lz_cluster route`, 98bfb5d (runs/lz_cluster_route.rst) |
 | Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
@@ -80,14 +86,14 @@ Figures below come from the commits named with them.
 | Top cells | about 14,000 | 25,466 synthesized, 31,234 placed, 37,048 at global route | e68e2f8 |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
 | Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
-| Clock insertion | at most 595 ps, flat | not measured flat; partition 158/168/183 ps (min/mean/max) at SS; top latest sink 574.8 ps at SS at the tree stage and 672.3 ps at global route (estimates, e68e2f8) | runs/lz_engine_closure.rst, runs/lz_cluster_route.rst |
-| Clock skew | at most 100 ps, flat | not measured flat; partition 24 ps at SS | runs/lz_engine_closure.rst |
-| SLVT share | at most 25% | 1.2% of partition cells | `make check-cells-lz_engine` |
-| Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass | `make check-cells-lz_engine` |
-| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top not run | engine sign-off run (estimate: typical-only SRAM models) |
+| Clock insertion | at most 595 ps, flat | top flat: 762.0 ps at SS, 644.4 at TT, 578.1 at FF (miss); partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 98bfb5d; runs/lz_engine_closure.rst |
+| Clock skew | at most 100 ps, flat | top flat: 224.4, 194.2, 176.8 ps at SS, TT, FF (miss); partition alone 24 ps at SS | `make check-clock-tree`, 98bfb5d; runs/lz_engine_closure.rst |
+| SLVT share | at most 25% | 1.2% of partition cells, 1.3% of top cells | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (98bfb5d) |
+| Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass at both levels | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (98bfb5d) |
+| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 4.64% VDD, 4.99% VSS (miss) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, 98bfb5d |
 | RC before routing against extraction | mean within 5%, 90% of nets within 15% | R -0.9%, 100%; C +0.2%, 68.7% (miss) | `make check-rc-lz_engine` |
 | Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | 80.5, 54.2, 41.3 ps; sign-off 41.2 ps | `make check-margins-lz_engine` |
-| Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 658, shift passes at placement | `make check-scan-lz_engine`, `make check-scan-lz_cluster CHECK_STAGE=place`, 4e4cdee |
+| Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 658, shift passes on the routed netlists | `make check-scan-lz_engine`, `make check-scan-lz_cluster`, 98bfb5d |
 | Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top globally routed on M2 to M7, with M8 given no capacity | engine sign-off run; top route stage, 98bfb5d |
 | Port budgets | 400 / 380 ps, APB 4.5 ns | in the SDC, passing `signoff --early` on the top | CI |
 
