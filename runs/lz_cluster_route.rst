@@ -124,3 +124,29 @@ and the branch means at 431 to 490 ps instead of 545 to 587 ps: the tree is then
 faster, but its branches, balanced against the tree stage's M5 estimate, spread by 60 ps. Routing
 the clock on M6 and M7 and balancing the branches against that is the next change; it was not made
 in this run.
+
+First sign-off run of the routed top
+------------------------------------
+
+``signoff run signoff/lz_cluster.toml -j 6`` on the routed top of 98bfb5d (finish read route.odb,
+``ECO=`` on make's command line; the ECO round stopped on its first run with RSZ-0074), 50
+minutes, not recorded: SIGNOFF FAIL. Checks with a stale open item (routing, LVS, gate-level
+simulation, equivalence, RTL, structure, placement, macros, grid, antenna, power, corners,
+parasitics, SDC, exceptions, levels) found nothing to fail, and their items were removed. Lock,
+size, design, coverage, bench, mutants, goals and faults (the two new fault rows) passed. Open:
+
+* slack: setup -162.2 ps at SS (30 endpoints), hold -54.5 ps at FF (76 endpoints, scan links
+  between clock branches); in shift mode the apb chain's ports read -3.9 and -3.4 ns, budgeted
+  against clk while the chain runs on pclk.
+* clocks: port register skew 51.8 to 55.5 ps (limit 47.15 ps), clock slew up to 140 ps at TT.
+* electrical: 328 pins over the slew limit at SS.
+* ir: 4.64% on VDD and 4.99% on VSS at the engines (limit 2.4%), with 76.7 mW per engine from its
+  own run; power 704 mW at the top.
+* drc (404 of 2,016 windows): M6.W.3 on the trunk's double width, M9.W.5 on the bump pins.
+* crossings: 65 unlisted, all on scan links; constrained: one scan link from clk to the pclk chain.
+
+The project's own checks on the same layout: scan shift through all 74 chains passes, the
+four-state reset check and cell use pass, utilization and channels pass; flat timing fails (SS
+setup -162.2 ps, FF hold -54.5 ps), flat insertion and skew fail (762.0 ps and 224.4 ps at SS),
+and wire C before routing misses its correlation target at the top (-5.4%, 57.7% of nets within
+15%).
