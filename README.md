@@ -36,7 +36,8 @@ clock tree, setup and hold, slew, static drop and scan crossings stand open in s
   at SS and hold -37.5 ps at TT, and flat across the hierarchy the latest clock sink is 762 ps at
   SS (limit 595) with 224 ps of skew (limit 100). The clock's trunk and branches were routed on M4
   and M5, not M6 and M7, and the branches were balanced against the tree stage's estimate. The
-  static drop is 4.6% on VDD and 5.0% on VSS at the engines (limit 2.4%). Scan shift passes
+  static drop is 4.6% on VDD and 5.0% on VSS at the engines (limit 2.4%). DRC finds the clock
+  trunk's double width on vertical M6 (M6.W.3) and the bump pins wider than M9's 2 um (M9.W.5). Scan shift passes
   through all 74 chains of the routed netlists, the four-state reset check and cell use pass, and
   routing, LVS, gate-level simulation, equivalence, power and the placement checks pass in
   sign-off. The ECO round on the routed database (`make eco`) stopped on its first run
@@ -57,6 +58,10 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   hold cells (about 640 ps) that hold repair put there against the estimated clock.
 - The top's detailed routing had 14,879 violations after its first pass, more than its size
   suggests, and took 56 minutes; where the first violations lay was not read.
+- The scan SDC budgets every scan port against `clk`, so in shift mode the apb chain's ports
+  (`scan_in[73]`, `scan_out[73]`, on `pclk`) read -3.9 and -3.4 ns.
+- The RTL is not frozen, and `make signoff` has not been run end to end; the top's sign-off run
+  at 98bfb5d was run by hand on the make-built layout.
 - The ECO round stops in setup repair with RSZ-0074 (no tree from the global routes read back for
   a net) on the routed top, so the stage is written but has never finished.
 - The core reset synchronizer and stretcher stand in the centre channel rather than the west band,
