@@ -11,11 +11,12 @@ table, nine-cycle lookup chain, token packer and a 4 KB output buffer) and is ha
 placed eight times. The top `lz_cluster` holds twelve staging banks, the slot allocator, the
 priming arbiter with its two read lanes, the output merge, the APB slave and the resets.
 
-![lz_cluster after the clock tree](runs/lz_cluster_cts.png)
+![routed lz_cluster](runs/lz_cluster_route.png)
 
-The top after its clock tree at e68e2f8: twelve staging banks in the west band, the eight
-`lz_engine` copies in two rows (north R0, south MX), and the bands and the east band between and
-around them (runs/lz_cluster_route.rst; the placement at de0d21e is in runs/lz_cluster_place.png).
+The routed top at 98bfb5d: twelve staging banks in the west band, the eight `lz_engine` copies in
+two rows (north R0, south MX), the lanes and return buses in the north and south bands, and the
+wires that cross the engines on M7 (runs/lz_cluster_route.rst; the tree stage is in
+runs/lz_cluster_cts.png, the placement at de0d21e in runs/lz_cluster_place.png).
 The routed partition is in runs/lz_engine_route.png.
 
 ## Status
