@@ -3,6 +3,12 @@ THREADS ?= 4
 BUILD_DIR ?= build
 
 include flow/$(LEVEL).mk
+# a level's settings of the ECO round, in a file of their own, count from that stage only: the
+# level file above counts from the floorplan on
+ECO_SETTINGS = $(wildcard flow/$(LEVEL).eco.mk)
+ifneq ($(ECO_SETTINGS),)
+include $(ECO_SETTINGS)
+endif
 
 FLOW_DIR = flow
 LEVEL_DIR = flow/$(LEVEL)
@@ -64,7 +70,8 @@ GLOBAL_PLACE_HOOK_FILES ?=
 PLACE_HOOK_FILES ?=
 CTS_HOOK_FILES ?=
 ROUTE_HOOK_FILES ?=
-STAGE_HOOK_FILES = $(GLOBAL_PLACE_HOOK_FILES) $(PLACE_HOOK_FILES) $(CTS_HOOK_FILES) $(ROUTE_HOOK_FILES)
+ECO_HOOK_FILES ?=
+STAGE_HOOK_FILES = $(GLOBAL_PLACE_HOOK_FILES) $(PLACE_HOOK_FILES) $(CTS_HOOK_FILES) $(ROUTE_HOOK_FILES) $(ECO_HOOK_FILES)
 LEVEL_FILES = $(filter-out $(STAGE_HOOK_FILES),flow/$(LEVEL).mk $(wildcard $(LEVEL_DIR)/*.tcl))
 
 .PHONY: help tech rc synth floorplan pdn global_place place cts route eco finish gds views image ci-place ci-synth-top signoff clean FORCE
@@ -181,7 +188,7 @@ $(RESULT_DIR)/route.odb: $(RESULT_DIR)/route.key
 
 eco: $(RESULT_DIR)/eco.odb
 
-$(RESULT_DIR)/eco.key: $(RESULT_DIR)/route.odb $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/report.tcl flow/scripts/shift_paths.tcl $(TECH_FILES) FORCE
+$(RESULT_DIR)/eco.key: $(RESULT_DIR)/route.odb $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/report.tcl flow/scripts/shift_paths.tcl $(TECH_FILES) $(ECO_SETTINGS) $(ECO_HOOK_FILES) FORCE
 	$(call key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_GUARD_LAYER) $(ROUTE_THREADS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(RESULT_DIR)/eco.odb: $(RESULT_DIR)/eco.key

@@ -49,6 +49,8 @@ foreach net [$block getNets] {
 # The incremental session starts from the routed database's own guides and wires: a full
 # global_route here routes no net (every net has wires) and leaves the guides as they are.
 global_route -start_incremental
+# a level's own edits of the routed database, inside the incremental session
+source_hook ECO_PRE_TCL
 
 # hold, then setup, then hold again for what the setup repair's upsizing took back
 unset_dont_use $cells(hold)
@@ -119,11 +121,19 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $result_dir/reports/congestion_eco.rpt
 
 # the incremental global router also takes out the wires of every net that it routes again
+# every net left without wires must have guides from it, or detailed routing would leave it open
 set unrouted 0
+set unguided {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
   }
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] nets without wires have no global route: [lrange $unguided 0 9]"
 }
 puts "eco: [llength $changed_cells] cells new or resized, $removed removed, $unrouted nets to route"
 
