@@ -68,6 +68,39 @@ foreach iterm [$top_net getITerms] {
 # east band's branch starts beside the east fork of the H-tree, whose wire it shares, since from
 # the root its 250 um wire took a repeater and reached the egress registers 37 ps after the
 # other branches at FF.
+# The bands are long and thin, and a single tree below a tap at a band's centre reached its far
+# ends late: at the tree stage of 65861ce the south band's sinks read 506 to 609 ps and the west
+# band's 434 to 530 ps, on leaves up to 120 um from their parents. So the west and east bands are
+# split at their middle height, and the north and south bands into three parts of equal width;
+# each part takes a branch and a tap of its own. On the placement of 65861ce this brought the
+# widest spread within a branch at the tree stage from 103 to 43 ps (a scratch run).
+set band_parts [dict create west 2 east 2 north 3 south 3]
+set parts {}
+foreach region $regions {
+  if {![dict exists $band_parts $region] || [llength $region_sinks($region)] == 0} {
+    lappend parts $region
+    continue
+  }
+  set count [dict get $band_parts $region]
+  set axis [expr {$region in {west east} ? 1 : 0}]
+  set coordinates [lmap iterm $region_sinks($region) {lindex [sink_location $iterm] $axis}]
+  set low [tcl::mathfunc::min {*}$coordinates]
+  set span [expr {max(1e-3, [tcl::mathfunc::max {*}$coordinates] - $low)}]
+  for {set part 0} {$part < $count} {incr part} {
+    set region_sinks(${region}_$part) {}
+  }
+  foreach iterm $region_sinks($region) coordinate $coordinates {
+    set part [expr {min($count - 1, int(($coordinate - $low) * $count / $span))}]
+    lappend region_sinks(${region}_$part) $iterm
+  }
+  for {set part 0} {$part < $count} {incr part} {
+    if {[llength $region_sinks(${region}_$part)] > 0} {
+      lappend parts ${region}_$part
+      set band_of(${region}_$part) $region
+    }
+  }
+}
+
 set trunk_net [[$root findITerm A] getNet]
 set trunk_last [lindex [lmap iterm [$trunk_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
 lassign [$trunk_last getLocation] trunk_x trunk_y
@@ -80,6 +113,17 @@ set branch_start(east) [list [expr {[ord::dbu_to_microns $fork_x] + 3.0}] [ord::
 set branch_start(north) [list [expr {$root_x - 3.0}] $root_y $root_net]
 set branch_start(south) [list [expr {$root_x + 3.0}] $root_y $root_net]
 set branch_start(middle) [list $root_x [expr {$root_y + 1.5}] $root_net]
+# a band's parts start where the band's branch did, a few um apart
+set offset [dict create]
+foreach part $parts {
+  if {[info exists band_of($part)]} {
+    set band $band_of($part)
+    lassign $branch_start($band) start_x start_y source_net
+    set shift [expr {[dict exists $offset $band] ? [dict get $offset $band] : 0.0}]
+    set branch_start($part) [list $start_x [expr {$start_y - $shift}] $source_net]
+    dict set offset $band [expr {$shift + 2.0}]
+  }
+}
 
 set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 proc branch_buffer {name master x y input_net} {
@@ -100,7 +144,7 @@ $trunk_net setDoNotTouch 0
 set ndr [$block findNonDefaultRule clock_trunk]
 set ::clock_tree_nets {}
 set ::clock_branch_regions {}
-foreach region $regions {
+foreach region $parts {
   if {[llength $region_sinks($region)] == 0} {
     if {$region eq "middle"} {
       puts "clock branch middle: no sinks in the centre channel, no branch"
@@ -129,6 +173,21 @@ foreach region $regions {
   }
   lappend ::clock_tree_nets [$tap_net getName]
   puts [format "clock branch %s: %d sinks, tap at (%.1f, %.1f)" $region $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# The H-tree's leaf nets run a few um from the leaf buffers in the centre channel to the two
+# partition clock pins beside them. With the trunk's triple-width rule detailed routing of
+# 65861ce left 24 violations on M5 where they meet the north partitions' clock pins, so they
+# take the default rule.
+set leaf_nets 0
+foreach inst [$block getInsts] {
+  if {[string match clock_leaf_* [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setNonDefaultRule NULL
+    incr leaf_nets
+  }
+}
+if {$leaf_nets != 4} {
+  error "expected 4 clock leaf nets of the H-tree, found $leaf_nets"
 }
 
 # the apb clock gets a tree of its own from its port

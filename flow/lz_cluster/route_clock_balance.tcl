@@ -1,4 +1,4 @@
-# The tree stage balances the five branches against its own wire estimate, and the routed clock
+# The tree stage balances the branches (the bands' parts and the centre channel) against its own wire estimate, and the routed clock
 # reads differently, branch by branch. So each branch is brought again to the partitions' mean
 # sink arrival, now on the global routes: its delay chain ahead of the tap gains or loses
 # buffers, as many as the difference over one buffer's delay. Every edit stands at the tap, so
@@ -15,13 +15,15 @@
 source [file join [file dirname [info script]] clock_procs.tcl]
 set block [ord::get_db_block]
 set partition_insertion [partition_insertion_ps]
+# the branches by their taps: the bands' parts and the centre channel
 set regions {}
-foreach region {west east north south middle} {
-  if {[$block findInst clock_tap_$region] ne "NULL"} {
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tap_(.+)$} [$inst getName] -> region]} {
     lappend regions $region
   }
 }
-if {[llength $regions] < 4} {
+set regions [lsort $regions]
+if {[llength $regions] < 10} {
   error "clock taps found only for: $regions"
 }
 
