@@ -177,10 +177,19 @@ module lz_merge (
   // Both registers carry keep: opt_merge folds a plain register into an equal
   // one that is kept, and with keep on tag_index alone synthesis still shared
   // it with merge_block, whose fanout then ran from the east band's table read
-  // to the west band's event stage (the worst setup path at sign-off of 9d259f1)
+  // to the west band's event stage (the worst setup path at sign-off of 9d259f1).
+  // Keep alone still let synthesis read the table through merge_block's two
+  // low bits at 65861ce (sign-off's rtl check found the 64 tag_quarter
+  // registers differing from the RTL register by register), so tag_index
+  // also takes the north band's reset: it is then no longer a cell equal to
+  // merge_block, and stays a register of its own
   (* keep *)
   always_ff @(posedge clk) begin
-    tag_index <= block;
+    if (reset_north) begin
+      tag_index <= '0;
+    end else begin
+      tag_index <= block;
+    end
   end
 
   always_ff @(posedge clk) begin
