@@ -25,8 +25,8 @@ BLOCK_WRITTEN = $(call STAGE_WRITTEN,lz_engine,$(CHECK_BLOCK_STAGE))
 CHECK_DATABASE = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).odb
 
 # utilization counts cells, taps and macros of the routed level, before the fill: the ECO round's
-# database for a level that has ECO settings (flow/LEVEL.eco.mk)
-ECO_LEVELS = $(basename $(basename $(notdir $(wildcard flow/*.eco.mk))))
+# database for a level whose ECO settings (flow/LEVEL.eco.mk) turn the round on
+ECO_LEVELS = $(foreach file,$(wildcard flow/*.eco.mk),$(if $(shell grep -E '^ECO *= *[^ ]' $(file)),$(basename $(basename $(notdir $(file))))))
 CHECK_UNFILLED = $(CHECK_BUILD)/$(1)/$(if $(filter final,$(CHECK_STAGE)),$(if $(filter $(ECO_LEVELS),$(1)),eco,route),$(CHECK_STAGE)).odb
 SIGNOFF_CORNER = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
