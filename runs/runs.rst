@@ -288,6 +288,26 @@ Area is standard cells, taps and macros over the core.
      - not run
      - 38,731
      - 136,137 (69)
+   * - lz_cluster
+     - 65861ce
+     - routed, sign-off (extracted)
+     - -285.8
+     - -8,333
+     - -44.3
+     - 0
+     - 24 routing, 4 sign-off drc
+     - 38,731
+     - 136,137 (69)
+   * - lz_cluster
+     - 65861ce (ECO round at 7a1fb47)
+     - ECO round (extracted)
+     - -40.2
+     - -108.4
+     - +11.7
+     - 0
+     - 2,463 routing
+     - 38,940
+     - 136,165 (69)
 
 Records:
 
@@ -310,3 +330,5 @@ Records:
 * lz_cluster_route3.rst: the top rebuilt at 65861ce with the block number registers kept apart,
   the south outcome fence, the trunk's rule on M4 to M7, split clock leaves and the branch
   balance on fresh global-route parasitics.
+* lz_cluster_eco.rst: the full sign-off run and the own checks on the routed top of 65861ce, the
+  synthesis that read the tag table through ``merge_block``, and the ECO round's one full run.
