@@ -85,6 +85,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set sinks [branch_sinks $region]
     set arrival [mean_arrival $sinks]
     set chain [route_delay_chain $region]
+    # the spread is read before this round's edits, like the mean (at 5fc9b0b it was read after)
+    set values {}
+    foreach pin $sinks {
+      lappend values [get_property $pin arrival_max_rise]
+    }
     set steps [expr {int(round(($target - $arrival) / $stage_delay))}]
     if {abs($target - $arrival) <= $::env(CLOCK_BALANCE_TOLERANCE) || $round == $rounds} {
       set steps 0
@@ -112,10 +117,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
       add_delay_buffer $region clock_delay_${region}_route_${round}_$k
     }
     incr round_steps [expr {abs($steps)}]
-    set values {}
-    foreach pin $sinks {
-      lappend values [get_property $pin arrival_max_rise]
-    }
     puts [format "route clock balance %d %s: %d sinks, mean %.1f ps (%+.1f), %.1f to %.1f ps, chain of %d, %+d buffers, expected %+.1f ps" \
       $round $region [llength $sinks] $arrival [expr {$arrival - $target}] [tcl::mathfunc::min {*}$values] \
       [tcl::mathfunc::max {*}$values] [llength $chain] $steps [expr {$arrival + $steps * $stage_delay - $target}]]
