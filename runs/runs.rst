@@ -308,6 +308,16 @@ Area is standard cells, taps and macros over the core.
      - 2,463 routing
      - 38,940
      - 136,165 (69)
+   * - lz_cluster
+     - 811f053 (flow of 5fc9b0b)
+     - global route (estimate), stopped at the route stage's gate
+     - -158.2
+     - -2,054
+     - -10.2
+     - 0
+     - not run
+     - 38,832
+     - 136,197 (69)
 
 Records:
 
@@ -332,3 +342,6 @@ Records:
   balance on fresh global-route parasitics.
 * lz_cluster_eco.rst: the full sign-off run and the own checks on the routed top of 65861ce, the
   synthesis that read the tag table through ``merge_block``, and the ECO round's one full run.
+* lz_cluster_route4.rst: the top rebuilt at 811f053 with the tag read's register kept apart by its
+  reset and the bands' clock split into eleven branches, through global route, where the route
+  stage's gate stopped it.
