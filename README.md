@@ -11,94 +11,89 @@ table, nine-cycle lookup chain, token packer and a 4 KB output buffer) and is ha
 placed eight times. The top `lz_cluster` holds twelve staging banks, the slot allocator, the
 priming arbiter with its two read lanes, the output merge, the APB slave and the resets.
 
-![routed lz_cluster](runs/lz_cluster_route.png)
+![routed lz_cluster](runs/lz_cluster_route3.png)
 
-The routed top at 9d259f1: twelve staging banks in the west band, the eight `lz_engine` copies in
+The routed top at 65861ce: twelve staging banks in the west band, the eight `lz_engine` copies in
 two rows (north R0, south MX), the lanes and return buses in the north and south bands, and the
-wires that cross the engines on M7 (runs/lz_cluster_route2.rst; the tree stage is in
-runs/lz_cluster_cts.png, the placement at de0d21e in runs/lz_cluster_place.png).
-The routed partition is in runs/lz_engine_route.png.
+wires that cross the engines on M7 (runs/lz_cluster_route3.rst and runs/lz_cluster_eco.rst; the
+routed top of 9d259f1 is in runs/lz_cluster_route.png, the tree stage in runs/lz_cluster_cts.png,
+the placement at de0d21e in runs/lz_cluster_place.png). The routed partition is in
+runs/lz_engine_route.png.
 
 ## Status
 
 **Not signed off.** The partition passes its own sign-off. The top's recorded sign-off run is of
-9d259f1, routed through to its GDS with no routing violations and passing DRC (its markers are all
-of classes that a stock block also shows), and it does not pass: its setup and hold, clock port
-skew and slew, slew on a few pins and the static drop on VSS stand open in signoff/pending. The top
-was rebuilt at 65861ce with the fixes of runs/lz_cluster_route3.rst and has not been signed off.
+65861ce, and it does not pass. The RTL and the top's clock have changed since (811f053, 1aba711),
+and that build stopped at global route, so the layout of the current commit has not been routed.
 
 - `lz_engine`: `signoff run signoff/lz_engine.toml` gives SIGNOFF PASS at d8d6116 (engine RTL
   unchanged since 75040af), recorded in runs/signoff.csv. Of the project's own checks on it, scan
   shift, four-state reset, stage margins and cell use pass, and three of them are shown failing
   on a planted fault by sign-off's `faults` check. The wire capacitance used before routing misses
   its correlation target, and that stands in signoff/pending.
-- `lz_cluster` at 9d259f1, built by `make LEVEL=lz_cluster gds` from its floorplan and signed with
-  `signoff run signoff/lz_cluster.toml --record` (runs/lz_cluster_route2.rst): SIGNOFF FAIL, with
-  23 checks passing, among them routing, DRC, LVS, gate-level simulation, equivalence, power, the
-  grid, placement, both modes' constraints and the two fault rows of the top's own checks.
-  - Setup at SS reads -175.9 ps, on one long path from the merge in the centre channel to the
-    event pipe in the west band; hold reads -38.1 ps at FF, on scan links and resets between clock
-    branches.
-  - Clock port register skew reads 74 to 79 ps (limit 47.15), and clock slew 164 ps at TT on 36
-    pins (limit 60). The five branches were balanced again on the global routes, but extracted
-    they read from 80 ps early to 35 ps late against the partitions' mean sink.
-  - Slew is over the limit on 69 pins at SS (328 at 98bfb5d).
-  - The static drop reads 2.02% on VDD and 2.47% on VSS (limit 2.4%; 4.64% and 4.99% at 98bfb5d),
-    after the grid and bump rework of runs/lz_cluster_grid.rst.
-  - In that run, crossings, DRC, constrained and record failed only on open items that no longer
-    failed. With those rows taken out, crossings, constrained and DRC were run again alone and pass;
-    record needs a full run.
-  - Own checks on the routed top: scan shift through all 74 chains, the four-state reset check,
-    cell use, partition utilization and channels pass; flat timing, flat insertion (747.7 ps at
-    SS, limit 595) and skew (213.6 ps, limit 100), RC correlation at the top and the stage margins
-    fail, with their figures in signoff/pending.
-- `lz_cluster` at 65861ce, built by `make LEVEL=lz_cluster gds` (runs/lz_cluster_route3.rst): the
-  partition clock pins read 296.1 ps at global route (472.7 ps at 9d259f1). Detailed routing
-  ended with 24 violations on M5 at two north engines' clock pins, under the wide trunk rule.
-  Extracted, the route stage read setup -287.4 ps and hold -44.4 ps at FF, and the latest sink
-  585.5 ps at SS (757.7 ps at 9d259f1). A partial, unrecorded sign-off run (slack, clocks,
-  electrical, ir) read port register skew 60.0 to 61.7 ps (74.5 to 79.3 at 9d259f1), setup
-  -285.8 ps on 134 endpoints, slew over the limit on 131 pins and the VSS drop unchanged at
-  2.47%. The rest of sign-off and the own checks were not run on this layout.
+- `lz_cluster` at 65861ce, built by `make LEVEL=lz_cluster gds` and signed with
+  `signoff run signoff/lz_cluster.toml -j 5 --record` (runs/lz_cluster_eco.rst): SIGNOFF FAIL,
+  23 checks passing, among them LVS, gate-level simulation, equivalence, crossings, power, the
+  grid, placement, both modes' constraints, the bench's throughput goal and the two fault rows
+  of the top's own checks. Every miss stands in signoff/pending with its figure.
+  - Setup at SS reads -285.8 ps (134 endpoints), on lane paths from the ingress in the west band
+    across the array; hold reads -44.3 ps at FF on a scan link in the merge.
+  - Clock port register skew reads 60.0 to 61.7 ps (limit 47.15; 74 to 79 ps at 9d259f1), and
+    clock slew 176 ps at TT on 15 pins (limit 60).
+  - Slew is over the limit on 131 pins at SS, and two hold buffers drive more than their limit.
+  - The static drop reads 2.02% on VDD and 2.47% on VSS (limit 2.4%).
+  - Routing left 24 violations and DRC 4 M5.AUX.3 markers, all where the triple-width leaf wires
+    of the H-tree meet the engines' clock pins.
+  - The rtl check found the 64 `merge.tag_quarter` registers differing from the RTL register by
+    register: synthesis read the tag table through `merge_block` instead of `tag_index`, although
+    both carry keep. The two are loaded alike every cycle, so the netlist behaves as the RTL from
+    the first clock on (gatesim passes), but the check fails.
+  - Own checks on this layout: scan shift through all 74 chains, the four-state reset check, flat
+    insertion (572.1 ps at SS, limit 595), cell use, partition utilization and channels pass;
+    flat timing, flat skew (157.8 ps at SS, limit 100), RC correlation at the top and the stage
+    margins fail, with their figures in signoff/pending.
+- The ECO round ran once in full on the routed top of 65861ce (7a1fb47): setup went from -287.4
+  to -40.2 ps and hold from -44.4 to +11.7 ps extracted, but detailed routing of its 916 nets
+  stalled at 2,463 violations. The round is off again (flow/lz_cluster.eco.mk) and its database
+  was not signed off.
+- `lz_cluster` at 811f053 (flow of 5fc9b0b), built by `make LEVEL=lz_cluster route`
+  (runs/lz_cluster_route4.rst): the bands' clock in eleven branches spreads under 40 ps on nine
+  of them at global route, and hold reads -10.2 ps at FF (-23.7 at 65861ce). Setup at global
+  route reads -158.2 ps on the same west-band lane paths, below the route stage's -150 ps gate,
+  so the stage stopped before detailed routing.
 - The locked planned sizes (`cells`) read 48,000 for the partition and 28,000 for the top, twice
   the 24,000 and 14,000 of the partition hand-off sheet. The sheet's figures were used to set
-  `MATCH_BYTES` and the outline. The top's 38,421 routed cells are over both.
+  `MATCH_BYTES` and the outline. The top's 38,731 routed cells are over both.
 
-The RTL is frozen at 65861ce. Its last change gives both of the merge's registers of the block
-number (`merge_block` for the events and `tag_index` for the tag read) the keep attribute, because
-synthesis had shared them and the worst path at sign-off of 9d259f1 ran from the shared register
-to the west band. Both benches, line and branch coverage (90% at both levels, in CI) and the
-mutant runs pass on it. A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit.
+The RTL was frozen at 65861ce. One change followed, with its reason from a report: at 811f053
+the tag read's copy of the block number (`tag_index`) also takes the north band's reset, because
+sign-off's rtl check on 65861ce found the tag table read through `merge_block`, which synthesis
+had shared with it although both carry keep. A synthesis of 811f053 shows the read select coming
+from `tag_index` again, and the cluster bench and coverage pass on it (a scratch sign-off run of
+lock, design, bench and coverage); the mutants and the rtl check have not been run on it outside
+CI. A later RTL change needs a reason from a report, a review finding or a failing test, named in
+its commit.
 
 Known weaknesses, each found by reading reports or code and not yet worked:
 
-- The clock trunk, root, H-tree and branch nets carry a rule of triple width and double spacing
-  on M4 to M7, and the partition clock pins read 296.1 ps at global route of 65861ce's tree
-  (472.7 ps on 9d259f1, with minimum width on M4 and M5).
-- The route stage balances the branches again on fresh global-route parasitics, in up to three
-  rounds, but can only take delay buffers away from a late branch. At 65861ce's global route the
-  north branch read +34.9 ps and the south +22.2 ps against the partitions' mean sink with no
-  buffer left to take, and the south branch's sinks spread from 432 to 567 ps.
-- The route stage's hold repair ran on an estimate that read +15.0 ps at its end, and the global
-  routes then read -23.7 ps at FF, on ingress inputs whose registers are clocked after the mean.
-- The worst setup path at 65861ce (-137.4 ps at global route, -287.4 ps extracted) runs from the
-  ingress's lane register in the west band to the south band's east lane register, about 500 um
-  of weakly buffered wire, captured by a south sink 172 ps before the launch. The split clock
-  leaves, placed with short wires, probably clock some band sinks early, and are not balanced
-  against their leaf.
-- The triple-width trunk rule leaves 24 routing violations where the leaf wires meet two north
-  engines' clock pins on M5.
-- The ECO round (flow/scripts/eco.tcl) repairs setup by sizing only, since rebuffering on the
-  routed database stopped with RSZ-0074, and retries detailed routing after DRT-1231 with the
-  named nets' wires taken out. One trial on the routed top of 9d259f1 (setup -176.4 ps, hold
-  -38.2 ps extracted) read +10.0 and +11.2 ps after repair, changed 201 cells and routed their
-  405 nets to zero violations in 88 minutes at four threads, then stopped on a path error before
-  writing its database. The error is mended and the round has not been run again, so the stage
-  stays off (`ECO =` in flow/lz_cluster.mk) and has never finished.
+- The worst setup paths of both recent builds run from the ingress's lane registers in the west
+  band to the north and south lanes and the merge's tap, some 500 um of buffered wire in one
+  cycle (-285.8 ps at sign-off of 65861ce, -158.2 ps at global route of 811f053). No clock
+  balance removes them; they need a register stage or placement nearer the middle.
+- Setup reads about 150 ps worse extracted than at global route on the top (-137.4 to -287.4 ps
+  at 65861ce), and the RC correlation check finds wire C before routing 5.1% low, with 57.5% of
+  the top's nets within 15%: the per-layer RC is fitted on the engine's nets.
+- At global route of 811f053 the west band's two clock branches spread 162 and 85 ps, against 37
+  and 35 ps at the tree stage; the cause was not read.
+- The ECO round's detailed routing stalled at 2,463 violations, most along a few long two-pin
+  buffer nets that setup repair had resized; the cause was not found, and the round is off.
+- The route stage's balance can only take delay buffers away from a late branch.
 - The trunk's rule is triple width on M4 to M7, where the plan and design review finding 8 ask
   for double width, since double width breaks the rules' even-multiple ban (M6.W.3, M7.W.3, and
-  likewise on M4 and M5).
+  likewise on M4 and M5). Since 1aba711 the H-tree's leaf nets take the default rule at the tree
+  stage; that build was not routed, so the fix for the violations at the engines' clock pins is
+  not yet seen in a routed layout.
+- The static drop on VSS (2.47%) needs a denser grid on M7 over the engines, which was not made.
 - `make signoff` has not been run end to end; the top's sign-off runs were run by hand on the
   make-built layout.
 - The core reset synchronizer and stretcher stand in the centre channel rather than the west band,
@@ -122,23 +117,23 @@ Figures below come from the commits named with them.
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
 | Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, d8d6116 |
-| Core clock, top | 943 ps at SS | sign-off (extracted): setup -175.9 ps at SS, hold -38.1 ps at FF (miss); flow: +80.1 ps placed, +38.9 ps after the tree, -102.5 ps at global route. Rebuilt at 65861ce: +57.8 ps placed, +8.9 ps after the tree, -137.4 ps and hold -23.7 ps at global route, not signed off | `signoff run signoff/lz_cluster.toml --record` and `make LEVEL=lz_cluster gds`, 9d259f1 (runs/lz_cluster_route2.rst); 65861ce (runs/lz_cluster_route3.rst) |
-| Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab; sign-off's goals check, 9d259f1 |
+| Core clock, top | 943 ps at SS | sign-off (extracted): setup -285.8 ps at SS, hold -44.3 ps at FF (miss); flow: +57.8 ps placed, +8.9 ps after the tree, -137.4 ps at global route, -287.4 ps extracted by the route stage. At 811f053: +35.7 ps placed, -6.2 ps after the tree, -158.2 ps and hold -10.2 ps at global route, not routed | `signoff run signoff/lz_cluster.toml --record` and `make LEVEL=lz_cluster gds`, 65861ce (runs/lz_cluster_eco.rst, runs/lz_cluster_route3.rst); `make LEVEL=lz_cluster route`, 811f053 (runs/lz_cluster_route4.rst) |
+| Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab; sign-off's goals check, 65861ce |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
 | Partition cells | about 24,000 | 21,535 synthesized, 25,073 placed (`MATCH_BYTES` = 24) | engine sign-off run, de0d21e |
-| Top cells | about 14,000 | 25,446 synthesized (sign-off), 31,234 placed, 38,421 routed | 9d259f1 |
+| Top cells | about 14,000 | 25,661 synthesized (sign-off), 32,319 placed, 38,731 routed | 65861ce |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
 | Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
-| Clock insertion | at most 595 ps, flat | top flat: 747.7 ps at SS, 632.9 at TT, 568.2 at FF (miss); partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 9d259f1; runs/lz_engine_closure.rst |
-| Clock skew | at most 100 ps, flat | top flat: 213.6, 199.8, 191.8 ps at SS, TT, FF (miss); partition alone 24 ps at SS | `make check-clock-tree`, 9d259f1; runs/lz_engine_closure.rst |
-| SLVT share | at most 25% | 1.2% of partition cells, 1.2% of top cells | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (9d259f1) |
-| Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass at both levels | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (9d259f1) |
-| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 2.02% VDD, 2.47% VSS (VSS miss) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, 9d259f1 |
-| RC before routing against extraction | mean within 5%, 90% of nets within 15% | R -0.9%, 100%; C +0.2%, 68.7% (miss) | `make check-rc-lz_engine` |
-| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | 80.5, 54.2, 41.3 ps; sign-off 41.2 ps | `make check-margins-lz_engine` |
-| Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 658, shift passes on the routed netlists; shift mode timed at the top with the apb chain's ports on `pclk` | `make check-scan-lz_engine`, `make check-scan-lz_cluster`, top sign-off run, 9d259f1 |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7, with M8 given no capacity in global routing (sign-off routing check passes) | engine sign-off run; top sign-off run, 9d259f1 |
+| Clock insertion | at most 595 ps, flat | top flat: 572.1 ps at SS, 481.9 at TT, 434.9 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 65861ce; runs/lz_engine_closure.rst |
+| Clock skew | at most 100 ps, flat | top flat: 157.8, 150.4, 149.2 ps at SS, TT, FF (miss); partition alone 24 ps at SS | `make check-clock-tree`, 65861ce; runs/lz_engine_closure.rst |
+| SLVT share | at most 25% | 1.2% of partition cells, 1.4% of top cells | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (65861ce) |
+| Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass at both levels | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (65861ce) |
+| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 2.02% VDD, 2.47% VSS (VSS miss) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, 65861ce |
+| RC before routing against extraction | mean within 5%, 90% of nets within 15% | partition R -0.9%, 100%; C +0.2%, 68.7% (miss). Top R -0.4%, 100%; C -5.1%, 57.5% (miss) | `make check-rc-lz_engine`; `make check-rc-lz_cluster`, 65861ce |
+| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | partition 80.5, 54.2, 41.3 ps, sign-off 41.2 ps; top -12.3, -11.6, -287.4 ps, sign-off -285.8 ps (miss) | `make check-margins-lz_engine`; `make check-margins-lz_cluster`, 65861ce |
+| Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 659, shift passes on the routed netlists; shift mode timed at the top with the apb chain's ports on `pclk` (setup -34.6 ps from `rst_n` to `s_axis_tready` at 65861ce) | `make check-scan-lz_engine`, `make check-scan-lz_cluster`, top sign-off run, 65861ce |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7, with M8 given no capacity in global routing (sign-off's routing check fails on the 24 violations at the engines' clock pins) | engine sign-off run; top sign-off run, 65861ce |
 | Port budgets | 400 / 380 ps, APB 4.5 ns | in the SDC, passing `signoff --early` on the top | CI |
 
 ## Use
@@ -162,7 +157,7 @@ The flow is driven by make, one Tcl script per stage, with a database saved afte
 | `make floorplan pdn` | outline, macros, pins, taps and power grid |
 | `make global_place place` | scan flops, chains by location, placement and repair |
 | `make cts route finish gds` | clock tree, routing, fill and the GDS |
-| `make eco` | one round of timing repair and rerouting on the routed database, read by `finish` (the top, `ECO = 1`) |
+| `make eco` | one round of timing repair and rerouting on the routed database, read by `finish` for a level whose `flow/LEVEL.eco.mk` sets `ECO = 1` (off for the top since its one run left routing violations) |
 | `make views VIEW_SOURCE=final` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make checks` | the project's own checks (`checks/checks.mk`) |
 | `make faults` | each of the top's own checks on a copy with one planted fault, passing only when the check fails |
