@@ -63,21 +63,18 @@ export MAX_ROUTING_LAYER = M7
 # M8 with no capacity, so that global routing keeps M7 open over the partitions
 ROUTE_GUARD_LAYER = M8
 export ROUTE_PRE_TCL = flow/lz_cluster/route_pre.tcl
-# the five clock branches balanced again on the global routes, ahead of hold repair
+# the clock branches balanced again on the global routes, ahead of hold repair
 export ROUTE_CLOCK_TCL = flow/lz_cluster/route_clock_balance.tcl
 ROUTE_HOOK_FILES = $(ROUTE_PRE_TCL) $(ROUTE_CLOCK_TCL) flow/lz_cluster/clock_procs.tcl
 # the first routed top goes on to detailed routing with up to 150 ps of setup missed, and its last
-# misses are left to the scripted ECO on the routed database. At global route of 487143d's tree the
+# misses were to be left to the scripted ECO on the routed database (off, flow/lz_cluster.eco.mk). At global route of 487143d's tree the
 # clock read 70 ps later on average than at the tree stage (mean sink 590 against 520 ps at SS),
 # where the partition's read 4% later and its extraction 2% earlier; the worst path was -124.8 ps.
 ROUTE_START_SLACK = -150
 # slew repair at global route keeps 40% in hand: with 20%, 328 pins at SS read over the 320 ps
 # limit once extracted (98bfb5d), on long buffered wires
 ROUTE_SLEW_MARGIN = 40
-# The ECO round (flow/scripts/eco.tcl) stopped in its first run on the routed top with RSZ-0074
-# (setup repair could not build a net's tree from the global routes read back from the routed
-# database), so it stays off until that is mended: the finish stage reads route.odb.
-ECO =
+# The ECO round's settings are in flow/lz_cluster.eco.mk, which counts from the ECO stage only.
 
 # clock tree: a tree below each band's branch only, balanced to the partitions' mean sink arrival
 export CTS_PRE_TCL = flow/lz_cluster/clock_branches.tcl
