@@ -88,8 +88,16 @@ middle     23     476.8 ps (-1.0), 462.2 to 494.4    474.3 (+10.7)
 =========  =====  =================================  ==============
 
 Nine of the eleven branches now spread less than 40 ps on the global routes. The west band's
-two parts do not: 162 and 85 ps, against 37 and 35 ps at the tree stage. The cause was not read in
-this run.
+two parts do not: 162 and 85 ps, against 37 and 35 ps at the tree stage. A scratch global route of
+this build's tree database (same layers and adjustment, parasitics from the global routes) read
+the west branches' earliest and latest sinks. The early ones stand beside the tree's spine at x
+25 to 35 um (``ingress.write_data``, ``ingress.beat_data``, 497 ps; the banks' write enables, 487
+ps). The late ones stand at the band's east edge, x 76 to 83 um, on leaves whose parents are on
+the spine at x 35 um, across the staging banks: ``clkbuf_leaf_54_clock_tap_west_0_out`` at (80,
+118) under ``clkbuf_3_2__f_clock_tap_west_0_out`` at (35, 129) clocks the ingress's lane registers
+at 587 ps, and ``clkbuf_leaf_22_clock_tap_west_1_out`` the allocator at 538 ps. The lane registers
+that launch the worst paths are thus also the latest sinks of their branch. A next step is to
+give the band's east edge, east of the banks, branches of its own.
 
 Hold repair found 822 endpoints and inserted 336 buffers. The stage report then read:
 

@@ -84,7 +84,10 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   at 65861ce), and the RC correlation check finds wire C before routing 5.1% low, with 57.5% of
   the top's nets within 15%: the per-layer RC is fitted on the engine's nets.
 - At global route of 811f053 the west band's two clock branches spread 162 and 85 ps, against 37
-  and 35 ps at the tree stage; the cause was not read.
+  and 35 ps at the tree stage. A scratch global route read the late sinks at the band's east
+  edge (the ingress's lane registers at 587 ps, the allocator at 538 ps) on leaves fed across the
+  staging banks from the tree's spine; the lane registers that launch the worst paths are the
+  latest sinks of their branch. That edge needs branches of its own.
 - The ECO round's detailed routing stalled at 2,463 violations, most along a few long two-pin
   buffer nets that setup repair had resized; the cause was not found, and the round is off.
 - The route stage's balance can only take delay buffers away from a late branch.
