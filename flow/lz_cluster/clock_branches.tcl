@@ -75,6 +75,36 @@ foreach iterm [$top_net getITerms] {
 # each part takes a branch and a tap of its own. On the placement of 65861ce this brought the
 # widest spread within a branch at the tree stage from 103 to 43 ps (a scratch run).
 set band_parts [dict create west 2 east 2 north 3 south 3]
+# The west band's sinks east of its third column of staging banks (in the channel before the
+# fourth and beyond it) take branches of their own, split like the band. At global route of
+# 811f053 they hung on leaves fed across the banks from the tree's spine in the channel west of
+# the second column, and the ingress's lane registers among them read 587 ps against the band's
+# earliest 497 ps.
+set bank_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$inst getBBox]
+    dict set bank_columns [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+  }
+}
+if {[dict size $bank_columns] < 2} {
+  error "expected the staging banks in several columns, found [dict size $bank_columns]"
+}
+set column_starts [lsort -real [dict keys $bank_columns]]
+set banks_east [dict get $bank_columns [lindex $column_starts end-1]]
+set region_sinks(west_edge) {}
+set west_inner {}
+foreach iterm $region_sinks(west) {
+  if {[lindex [sink_location $iterm] 0] > $banks_east} {
+    lappend region_sinks(west_edge) $iterm
+  } else {
+    lappend west_inner $iterm
+  }
+}
+set region_sinks(west) $west_inner
+set regions [linsert $regions 1 west_edge]
+dict set band_parts west_edge 2
+puts [format "clock branches: %d west band sinks east of the third bank column (x > %.1f um)" [llength $region_sinks(west_edge)] $banks_east]
 set parts {}
 foreach region $regions {
   if {![dict exists $band_parts $region] || [llength $region_sinks($region)] == 0} {
@@ -82,7 +112,7 @@ foreach region $regions {
     continue
   }
   set count [dict get $band_parts $region]
-  set axis [expr {$region in {west east} ? 1 : 0}]
+  set axis [expr {$region in {west east west_edge} ? 1 : 0}]
   set coordinates [lmap iterm $region_sinks($region) {lindex [sink_location $iterm] $axis}]
   set low [tcl::mathfunc::min {*}$coordinates]
   set span [expr {max(1e-3, [tcl::mathfunc::max {*}$coordinates] - $low)}]
@@ -107,6 +137,7 @@ lassign [$trunk_last getLocation] trunk_x trunk_y
 set trunk_x [ord::dbu_to_microns $trunk_x]
 set trunk_y [ord::dbu_to_microns $trunk_y]
 set branch_start(west) [list [expr {$trunk_x - 3.0}] $trunk_y $trunk_net]
+set branch_start(west_edge) [list [expr {$trunk_x - 3.0}] [expr {$trunk_y - 6.0}] $trunk_net]
 set fork_east [$block findInst clock_fork_east]
 lassign [$fork_east getLocation] fork_x fork_y
 set branch_start(east) [list [expr {[ord::dbu_to_microns $fork_x] + 3.0}] [ord::dbu_to_microns $fork_y] $root_net]

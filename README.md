@@ -69,9 +69,8 @@ The RTL was frozen at 65861ce. One change followed, with its reason from a repor
 the tag read's copy of the block number (`tag_index`) also takes the north band's reset, because
 sign-off's rtl check on 65861ce found the tag table read through `merge_block`, which synthesis
 had shared with it although both carry keep. A synthesis of 811f053 shows the read select coming
-from `tag_index` again, and the cluster bench and coverage pass on it (a scratch sign-off run of
-lock, design, bench and coverage); the mutants and the rtl check have not been run on it outside
-CI. A later RTL change needs a reason from a report, a review finding or a failing test, named in
+from `tag_index` again, and the cluster bench, coverage and mutants pass on it (CI at b02f2ef);
+the rtl check and the rest of sign-off have not been run on it. A later RTL change needs a reason from a report, a review finding or a failing test, named in
 its commit.
 
 Known weaknesses, each found by reading reports or code and not yet worked:
