@@ -115,3 +115,39 @@ The worst setup paths run from the ingress's lane registers in the west band acr
 bank's address (-156.1 ps) and to the north and south lanes' registers (-143.9 and -119.8 ps). It
 is the same class of path as the worst one of 65861ce: a single cycle of some 500 um of buffered
 wire from the west band, which no clock balance removes.
+
+The west band's east edge on branches of its own (d840085)
+----------------------------------------------------------
+
+d840085 gives the west band's sinks east of its third bank column (x over 73.3 um, 1,112 of them)
+two branches of their own, split at mid height like the band. The top was built again by
+``make LEVEL=lz_cluster route`` at d840085 (from the floorplan, since b02f2ef edited the level's
+settings file; the placement repeats 811f053's, placed clk group +35.7 ps). Detailed routing had
+started when this record was written; its result is not in it.
+
+Tree stage: all top sinks read 553.8 to 599.5 ps against the 567.4 ps target (50 delay buffers);
+setup in the clk group +1.6 ps and hold +13.1 ps at FF (-6.2 and -37.9 ps at 811f053).
+
+At global route slew repair found 2,475 slew and 19 capacitance violations and inserted 2,322
+buffers. The branch balance removed 11 delay buffers and added 1 in its first round, and its
+second round made no edit. In the second round every branch read within 12 ps of the 480.4 ps
+target, and all top sinks from 463.5 to 536.3 ps (428.6 to 590.4 ps at 811f053). The west
+band's inner branch ``west_0`` spread 67 ps (469.0 to 536.3), every other branch 33 ps or less;
+the east-edge branches read 475.4 to 487.0 and 474.3 to 489.0 ps.
+
+============================  ===============  ===============  ===============
+Global route (stage report)   65861ce          811f053          d840085
+============================  ===============  ===============  ===============
+before repair, setup SS       not read         -224.8 ps        -150.3 ps
+setup, SS                     -137.4 ps        -158.2 ps        -74.3 ps
+hold, FF                      -23.7 ps         -10.2 ps         -57.6 ps
+hold, SS                      not read         +0.6 ps          -12.9 ps
+cells                         38,731           38,832           38,549
+============================  ===============  ===============  ===============
+
+Setup now misses by 74.3 ps, on the north lanes' registers (``north.lane_a_data_east[85]``),
+and passed the route stage's gate. Hold got worse: hold repair read 355 endpoints at -34.0 ps,
+inserted 5 buffers and ended at +10.8 ps in its own estimate, and after the incremental reroute
+the stage report read -57.6 ps at FF (``merge.tap_data_in[33]/SI``, a scan link, and
+``lane_a_target[2]``). The hold repair on the route stage's estimate does not hold once the
+global routes are read afresh, as at 65861ce (+15.0 ps in its estimate, -23.7 ps after).

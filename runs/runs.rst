@@ -318,6 +318,16 @@ Area is standard cells, taps and macros over the core.
      - not run
      - 38,832
      - 136,197 (69)
+   * - lz_cluster
+     - 811f053 (flow of d840085)
+     - global route (estimate)
+     - -74.3
+     - -404
+     - -57.6
+     - 0
+     - not run
+     - 38,549
+     - 136,170 (69)
 
 Records:
 
@@ -344,4 +354,4 @@ Records:
   synthesis that read the tag table through ``merge_block``, and the ECO round's one full run.
 * lz_cluster_route4.rst: the top rebuilt at 811f053 with the tag read's register kept apart by its
   reset and the bands' clock split into eleven branches, through global route, where the route
-  stage's gate stopped it.
+  stage's gate stopped it; then at d840085 with the west band's east edge on branches of its own.

@@ -23,8 +23,8 @@ runs/lz_engine_route.png.
 ## Status
 
 **Not signed off.** The partition passes its own sign-off. The top's recorded sign-off run is of
-65861ce, and it does not pass. The RTL and the top's clock have changed since (811f053, 1aba711),
-and that build stopped at global route, so the layout of the current commit has not been routed.
+65861ce, and it does not pass. The RTL and the top's clock have changed since (811f053, 1aba711,
+d840085), and no layout of the current commit has been routed to the end or signed off.
 
 - `lz_engine`: `signoff run signoff/lz_engine.toml` gives SIGNOFF PASS at d8d6116 (engine RTL
   unchanged since 75040af), recorded in runs/signoff.csv. Of the project's own checks on it, scan
@@ -61,6 +61,11 @@ and that build stopped at global route, so the layout of the current commit has 
   of them at global route, and hold reads -10.2 ps at FF (-23.7 at 65861ce). Setup at global
   route reads -158.2 ps on the same west-band lane paths, below the route stage's -150 ps gate,
   so the stage stopped before detailed routing.
+- `lz_cluster` at d840085, the same RTL with the west band's east edge (the ingress's lane
+  registers among its sinks) on two branches of its own (runs/lz_cluster_route4.rst): at global
+  route all top sinks read 463.5 to 536.3 ps (428.6 to 590.4 at 811f053), setup -74.3 ps and hold
+  -57.6 ps at FF. It passed the route stage's gate, and detailed routing was still running when
+  this was written; no figure of it after global route is recorded.
 - The locked planned sizes (`cells`) read 48,000 for the partition and 28,000 for the top, twice
   the 24,000 and 14,000 of the partition hand-off sheet. The sheet's figures were used to set
   `MATCH_BYTES` and the outline. The top's 38,731 routed cells are over both.
@@ -90,6 +95,9 @@ Known weaknesses, each found by reading reports or code and not yet worked:
 - The ECO round's detailed routing stalled at 2,463 violations, most along a few long two-pin
   buffer nets that setup repair had resized; the cause was not found, and the round is off.
 - The route stage's balance can only take delay buffers away from a late branch.
+- The route stage's hold repair ends met in its own estimate and misses once the global routes
+  are read afresh: +10.8 ps against -57.6 ps at FF at d840085, +15.0 against -23.7 ps at
+  65861ce.
 - The trunk's rule is triple width on M4 to M7, where the plan and design review finding 8 ask
   for double width, since double width breaks the rules' even-multiple ban (M6.W.3, M7.W.3, and
   likewise on M4 and M5). Since 1aba711 the H-tree's leaf nets take the default rule at the tree
