@@ -122,8 +122,10 @@ The west band's east edge on branches of its own (d840085)
 d840085 gives the west band's sinks east of its third bank column (x over 73.3 um, 1,112 of them)
 two branches of their own, split at mid height like the band. The top was built again by
 ``make LEVEL=lz_cluster route`` at d840085 (from the floorplan, since b02f2ef edited the level's
-settings file; the placement repeats 811f053's, placed clk group +35.7 ps). Detailed routing had
-started when this record was written; its result is not in it.
+settings file; the placement repeats 811f053's, placed clk group +35.7 ps). Detailed routing went
+from 17,661 violations after its first pass to 3 after its ninth, and was stopped there, before
+it ended, so that the session's work could land; there is no routed database, extraction or
+sign-off of this build.
 
 Tree stage: all top sinks read 553.8 to 599.5 ps against the 567.4 ps target (50 delay buffers);
 setup in the clk group +1.6 ps and hold +13.1 ps at FF (-6.2 and -37.9 ps at 811f053).

@@ -64,8 +64,8 @@ d840085), and no layout of the current commit has been routed to the end or sign
 - `lz_cluster` at d840085, the same RTL with the west band's east edge (the ingress's lane
   registers among its sinks) on two branches of its own (runs/lz_cluster_route4.rst): at global
   route all top sinks read 463.5 to 536.3 ps (428.6 to 590.4 at 811f053), setup -74.3 ps and hold
-  -57.6 ps at FF. It passed the route stage's gate, and detailed routing was still running when
-  this was written; no figure of it after global route is recorded.
+  -57.6 ps at FF. It passed the route stage's gate; detailed routing was down to 3 violations after its ninth
+  pass when it was stopped unfinished, so this build has no routed database or extraction.
 - The locked planned sizes (`cells`) read 48,000 for the partition and 28,000 for the top, twice
   the 24,000 and 14,000 of the partition hand-off sheet. The sheet's figures were used to set
   `MATCH_BYTES` and the outline. The top's 38,731 routed cells are over both.
