@@ -19,10 +19,24 @@ foreach corner $::env(CORNERS) {
 }
 puts "eco start: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
 
-# setup, then slew over the limit at SS, then hold by slower flavours where setup allows
+# setup, then slew over the limit at SS, then hold by slower flavours where setup allows; what
+# they leave of hold, by faster flavours on the capture clock below the trunk and H-tree and on the
+# capturing register, and then by slower data cells again
 set setup_swaps [vt_swap_setup ss $::env(ECO_SETUP_MARGIN) 6]
 set slew_swaps [vt_swap_slew ss]
+# Hold is judged here as sign-off judges it, with scan_en held low: sign-off holds it by case
+# analysis in both modes, so no path from it is timed there, while the scan inputs (SI) stay timed.
+# Left free, scan_en to a register's SE pin was the worst hold path (-24.8 ps at 440fd33), and no
+# swap that made it worse could be taken, even where it mended a path that sign-off times.
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+puts "eco hold with $::env(SCAN_ENABLE) low: [format %.1f [sta::worst_slack -min -corner ff]] ps"
 set hold_swaps [vt_swap_hold ff ss $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+set clock_hold_swaps [vt_swap_clock_hold ff ss $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+if {$clock_hold_swaps > 0} {
+  incr hold_swaps [vt_swap_hold ff ss $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+}
+puts "eco hold with $::env(SCAN_ENABLE) low after the swaps: [format %.1f [sta::worst_slack -min -corner ff]] ps"
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 puts "eco threshold swaps: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
 
 # Without delay buffers (ECO_HOLD_BUFFERS = 0) the round changes no placement and no wire, and the
@@ -196,5 +210,6 @@ puts $channel "eco_cells_changed [llength $changed_cells]"
 puts $channel "eco_threshold_swaps_setup $setup_swaps"
 puts $channel "eco_threshold_swaps_slew $slew_swaps"
 puts $channel "eco_threshold_swaps_hold $hold_swaps"
+puts $channel "eco_threshold_swaps_clock_hold $clock_hold_swaps"
 puts $channel "eco_nets_rerouted $unrouted"
 close $channel

@@ -163,3 +163,116 @@ proc vt_swap_slew {corner} {
   puts "threshold swaps for slew at $corner: $total drivers"
   return $total
 }
+
+# the clock cells ahead of a register's clock pin, nearest first, up to the first cell held by
+# dont_touch (the trunk and H-tree) or a block's pin
+proc vt_clock_cells {dbinst} {
+  set cells {}
+  set seen [dict create]
+  set current $dbinst
+  while {1} {
+    set clock_net ""
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock_net $net
+        break
+      }
+    }
+    if {$clock_net eq ""} {
+      break
+    }
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]
+        || [dict exists $seen [$driver getName]]} {
+      break
+    }
+    dict set seen [$driver getName] 1
+    lappend cells $driver
+    set current $driver
+  }
+  return $cells
+}
+
+# Hold that the data cells cannot mend: the clock cells ahead of each failing register (below the
+# dont_touch trunk and H-tree), and the register itself, go to a faster flavour, so that the capture
+# clock arrives earlier and the register's hold time drops. A clock cell moves every sink below it,
+# so each swap is kept only where total negative hold slack at the fast corner improves, its worst
+# hold gets no worse, setup at the slow corner stays over its margin (or where it was) and hold at
+# the slow corner over its margin. The swaps change no placement and no wire. Returns the swap count.
+proc vt_swap_clock_hold {fast slow hold_margin setup_margin} {
+  set total 0
+  set setup_floor [expr {min($setup_margin, [sta::worst_slack -max -corner $slow])}]
+  set slow_hold_floor [expr {min($hold_margin, [sta::worst_slack -min -corner $slow])}]
+  for {set round 1} {$round <= 2} {incr round} {
+    # candidates in full first, since a swap invalidates the timer's path objects
+    set candidates {}
+    set listed [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $hold_margin -sort_by_slack -corner $fast] {
+      set dbinst [sta::sta_to_db_inst [[get_property $path_end endpoint] instance]]
+      if {$dbinst eq "NULL" || $dbinst eq ""} {
+        continue
+      }
+      set register [expr {[[$dbinst getMaster] isBlock] ? {} : [list $dbinst]}]
+      foreach cell [concat [vt_clock_cells $dbinst] $register] {
+        if {![dict exists $listed [$cell getName]]} {
+          dict set listed [$cell getName] 1
+          lappend candidates [$cell getName]
+        }
+      }
+    }
+    set swaps 0
+    foreach name $candidates {
+      set inst [get_cells -quiet $name]
+      if {$inst eq ""} {
+        continue
+      }
+      set old [get_property $inst ref_name]
+      set hold_before [sta::worst_slack -min -corner $fast]
+      set tns_before [sta::total_negative_slack -min -corner $fast]
+      # each faster flavour in turn, since a register's hold time need not fall with each step (an
+      # SDFHx2 read worse at L and better at SL than at R); the best one that passes is kept
+      set best ""
+      set best_tns $tns_before
+      set current $old
+      while {[set next [vt_neighbour $current faster]] ne ""} {
+        vt_swap $inst $next
+        set current $next
+        set tns [sta::total_negative_slack -min -corner $fast]
+        if {$tns > $best_tns
+            && [sta::worst_slack -min -corner $fast] >= $hold_before
+            && [sta::worst_slack -max -corner $slow] >= $setup_floor
+            && [sta::worst_slack -min -corner $slow] >= $slow_hold_floor} {
+          set best $next
+          set best_tns $tns
+        }
+      }
+      if {$best eq ""} {
+        if {$current ne $old} {
+          vt_swap $inst $old
+        }
+      } else {
+        if {$best ne $current} {
+          vt_swap $inst $best
+        }
+        incr swaps
+        puts [format "clock threshold swap for hold: %s %s to %s, hold %.1f ps at %s" $name $old $best \
+          [sta::worst_slack -min -corner $fast] $fast]
+      }
+    }
+    incr total $swaps
+    if {$swaps == 0} {
+      break
+    }
+  }
+  puts [format "threshold swaps for hold on the capture clock: %d cells, hold %.1f ps at %s" $total \
+    [sta::worst_slack -min -corner $fast] $fast]
+  return $total
+}
