@@ -49,6 +49,40 @@ if {$routed} {
 }
 
 write_timing_model -library_name $::env(DESIGN)_$corner $view_dir/$::env(DESIGN)_$corner.lib
+
+# The model's input constraints are scalars, read at an ideal transition on each pin, and its
+# input pins carry no slew limit, so the top's repair and sign-off left the nets to the
+# partitions' inputs unbounded: a routed top of 51499a2 read 317 partition inputs over 320 ps at
+# SS (up to 3.0 ns), and flat timing read setup 172 ps worse there than the model. Each input pin
+# gets the slew limit that the corner's cell libraries give their own pins.
+proc library_max_transition {corner} {
+  global tech
+  foreach lib $tech(lib,$corner,R) {
+    if {[file extension $lib] eq ".gz"} {
+      continue
+    }
+    set channel [open $lib]
+    set head [read $channel 20000]
+    close $channel
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $head -> limit]} {
+      return $limit
+    }
+  }
+  error "views: no default_max_transition in the $corner cell libraries"
+}
+set max_transition [library_max_transition $corner]
+set model $view_dir/$::env(DESIGN)_$corner.lib
+set channel [open $model]
+set text [read $channel]
+close $channel
+set count [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : $max_transition;" text]
+if {$count == 0} {
+  error "views: no input pin in $model"
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+puts "views: max_transition $max_transition on $count input pin and bus groups of $model"
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
 }
