@@ -388,6 +388,26 @@ Area is standard cells, taps and macros over the core.
      - 0 (routing and DRC pass)
      - 38,579
      - 136,174 (69)
+   * - lz_cluster
+     - 811f053 (flow of 6f13099)
+     - ECO round with capture clock swaps for hold (extracted by the stage)
+     - +18.0
+     - 0
+     - +0.1 (``scan_en`` low, as in sign-off)
+     - 0
+     - 0 routing (no wire changed)
+     - 38,579
+     - 136,174 (69)
+   * - lz_cluster
+     - 811f053 (flow of 6f13099)
+     - final, sign-off run (recorded at 3b27aa1)
+     - +21.0
+     - 0
+     - +0.4
+     - 0
+     - 0 (routing and DRC pass)
+     - 38,579
+     - 136,174 (69)
 
 Records:
 
@@ -422,3 +442,6 @@ Records:
 * lz_cluster_eco2.rst: the ECO round by threshold swaps on the routed top of 51499a2, the round
   with delay buffers whose routing stalled, its sign-off run (SIGNOFF OPEN, setup +21.0 ps) and
   own checks, the shift mode's reset bound, and ``make signoff`` started on a clean clone.
+* lz_cluster_eco3.rst: hold on the capture clock in the ECO round and its sign-off run, the flat
+  path across the boundary and the partition inputs that the views hid, ``make signoff`` on a
+  clean clone of 16fa956, and the top rebuilt on views with slew limits.

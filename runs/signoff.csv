@@ -6,11 +6,11 @@ lz_cluster,core_area_um2,196154
 lz_cluster,die_area_um2,198201
 lz_cluster,excepted_endpoints,1496
 lz_cluster,exceptions,18
-lz_cluster,hold_slack_ns,-0.00968
+lz_cluster,hold_slack_ns,0.000382
 lz_cluster,max_delays_ns,6.943
 lz_cluster,period_ns,0.943
-lz_cluster,power_mw,705.186
-lz_cluster,setup_slack_ns,0.020952
+lz_cluster,power_mw,705.209
+lz_cluster,setup_slack_ns,0.021024
 lz_cluster,synth_cells,25592
 lz_cluster,timed_endpoints,32650
 lz_cluster,wire_length_um,1.39048e+06

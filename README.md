@@ -23,14 +23,27 @@ runs/lz_engine_route.png.
 ## Status
 
 **Not signed off.** The partition passes its own sign-off. The top's recorded sign-off run is of
-440fd33: the routed top of 51499a2 (RTL of 811f053) after the ECO round's threshold swaps, which
-moved no cell and no wire (runs/lz_cluster_eco2.rst). It gives SIGNOFF OPEN, 26 checks passing:
-setup passes at every corner and mode (+21.0 ps at SS); hold misses by 9.7 ps at FF on 7
-endpoints; clock slew (82.7 ps at TT on 4 pins), slew on 38 pins at SS and the static drop on
-VSS (2.47%) stay open, each in signoff/pending. `make signoff` was started on a clean clone of
-3ea8eb9: the partition built and signed off (SIGNOFF PASS), and the top was stopped by hand in
-detailed routing for memory, so the target has still not run to its end.
+3b27aa1: the routed top of 51499a2 (RTL of 811f053) after the ECO round of 6f13099, whose
+threshold swaps moved no cell and no wire (runs/lz_cluster_eco3.rst). It gives SIGNOFF OPEN, 27 checks passing:
+setup and hold pass at every corner and mode (+21.0 ps at SS, +0.4 ps at FF); clock slew (82.7 ps
+at TT on 4 pins), slew on 38 pins at SS and the static drop on VSS (2.47%) stay open, each in
+signoff/pending. The flat timing check found that the partition's timing views, which carried no
+slew limit on their inputs, hid 317 partition input pins over 320 ps at SS (up to 3.0 ns) from
+the top's repair and from sign-off; the views carry the limit since 62e6580, and the top has
+been rebuilt on them only in part (below). `make signoff` has still not run to its end.
 
+- `lz_cluster` at 6f13099, `make LEVEL=lz_cluster THREADS=8 gds` (ECO round on the routed
+  database of 51499a2, now with faster flavours on the capture clock for hold) and
+  `signoff run signoff/lz_cluster.toml --record`: hold passes (+0.4 ps at FF, -9.7 ps at
+  440fd33) and setup stays at +21.0 ps. Own checks on it: scan shift, four-state reset, flat
+  insertion (570.2 ps at SS), cell use (SLVT 2.6%) and partitions pass; flat timing (SS setup
+  -151.3 ps across the boundary, from the hidden input slews; FF hold -4.7 ps), flat skew
+  (106.8 ps at SS), top RC correlation and the stage margins fail.
+- `lz_cluster` rebuilt from synthesis at 62e6580 on the partition views with slew limits, by
+  `make LEVEL=lz_cluster THREADS=8 route` in a build folder of its own (runs/lz_cluster_eco3.rst):
+  setup +81.0 ps placed (-41.4 at 51499a2), +34.7 ps after the tree (-28.9) and -27.8 ps at
+  global route (-63.6), hold +2.4 ps at FF there, 40,129 cells. Its detailed routing had not
+  ended when this was recorded, and it has no sign-off run.
 - `lz_cluster` at 440fd33, `make LEVEL=lz_cluster THREADS=8 gds` (ECO round on the routed
   database of 51499a2) and `signoff run signoff/lz_cluster.toml -j 12 --record`: SIGNOFF OPEN,
   26 checks passing. Own checks on it: scan shift, four-state reset, flat insertion, cell use
@@ -126,8 +139,8 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   edge (the ingress's lane registers at 587 ps, the allocator at 538 ps) on leaves fed across the
   staging banks from the tree's spine; the lane registers that launch the worst paths are the
   latest sinks of their branch. That edge needs branches of its own.
-- The ECO round with delay buffers stalled in detailed routing at 54 violations (M2 spacing between untouched clock nets and the rails, e138cd0), as its resizing form had at 2,463 (7a1fb47); the cause was not found, and the round runs without buffers, so the top's hold miss (-9.7 ps at FF) stays.
-- Flat timing reads setup 172 ps worse across the partition boundary than sign-off on the partition's views (-151.3 against +21.0 ps at 440fd33); the path was not read.
+- The ECO round with delay buffers stalled in detailed routing at 54 violations (M2 spacing between untouched clock nets and the rails, e138cd0), as its resizing form had at 2,463 (7a1fb47); the cause was not found, and the round runs without buffers. Hold now passes by faster flavours on the capture clock (6f13099), by 0.4 ps at FF in sign-off, and those swaps made the east band's `south_2` branch and the west band's `west_1` branch earlier.
+- Flat timing reads setup 172 ps worse across the partition boundary than sign-off on the partition's views (-151.3 against +21.0 ps at 6f13099). The path was read (runs/lz_cluster_eco3.rst): the net to three engines' `drain_addr[6]` reaches the hold cell behind the pin with a 912 ps transition, and that cell then takes 391 ps. The partition's models gave their inputs no slew limit, so 317 partition input pins over 320 ps at SS went unseen by the top's repair and by sign-off's slew check. The views carry the library's limit since 62e6580; their input constraints stay scalars read at an ideal transition, so a transition under the limit still costs time that only the flat check sees.
 - The route stage's balance can only take delay buffers away from a late branch.
 - The route stage's hold repair ends met in its own estimate and misses once the global routes
   are closed and read afresh: +15.0 ps against -47.0 ps at FF at 51499a2 (+10.8 against -57.6
@@ -167,7 +180,7 @@ Figures below come from the commits named with them.
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
 | Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, d8d6116 |
-| Core clock, top | 943 ps at SS | sign-off (extracted): setup +21.0 ps at SS, hold -9.7 ps at FF (miss); flow: -41.4 ps placed (port group; clk +35.7), -28.9 ps after the tree, -63.6 ps at global route, -184.6 ps extracted by the route stage, +18.0 ps after the ECO round's threshold swaps. At 51499a2 before the round: sign-off -183.9 ps, hold -17.4 ps | `signoff run signoff/lz_cluster.toml --record` and `make LEVEL=lz_cluster gds`, 440fd33 (runs/lz_cluster_eco2.rst); 51499a2 (runs/lz_cluster_route5.rst) |
+| Core clock, top | 943 ps at SS | sign-off (extracted): setup +21.0 ps at SS, hold +0.4 ps at FF; flow: -41.4 ps placed (port group; clk +35.7), -28.9 ps after the tree, -63.6 ps at global route, -184.6 ps extracted by the route stage, +18.0 ps after the ECO round's threshold swaps. At 440fd33: hold -9.7 ps; at 51499a2 before the round: sign-off -183.9 ps, hold -17.4 ps | `signoff run signoff/lz_cluster.toml --record` and `make LEVEL=lz_cluster gds`, 6f13099 (runs/lz_cluster_eco3.rst); 440fd33 (runs/lz_cluster_eco2.rst); 51499a2 (runs/lz_cluster_route5.rst) |
 | Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab; sign-off's goals check, 65861ce |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
@@ -175,8 +188,8 @@ Figures below come from the commits named with them.
 | Top cells | about 14,000 | 25,661 synthesized (sign-off), 32,319 placed, 38,731 routed | 65861ce |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
 | Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
-| Clock insertion | at most 595 ps, flat | top flat: 577.6 ps at SS, 481.6 at TT, 427.0 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 51499a2; runs/lz_engine_closure.rst |
-| Clock skew | at most 100 ps, flat | top flat: 114.2, 109.5, 109.1 ps at SS, TT, FF (miss; 157.8 ps at SS at 65861ce); partition alone 24 ps at SS | `make check-clock-tree`, 51499a2; runs/lz_engine_closure.rst |
+| Clock insertion | at most 595 ps, flat | top flat: 570.2 ps at SS, 477.7 at TT, 425.2 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 6f13099; runs/lz_engine_closure.rst |
+| Clock skew | at most 100 ps, flat | top flat: 106.8, 105.6, 107.2 ps at SS, TT, FF (miss; 114.2 ps at SS at 51499a2, 157.8 ps at 65861ce); partition alone 24 ps at SS | `make check-clock-tree`, 6f13099; runs/lz_engine_closure.rst |
 | SLVT share | at most 25% | 1.2% of partition cells, 2.6% of top cells (440fd33, after the ECO round) | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (65861ce) |
 | Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass at both levels | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (65861ce) |
 | Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 2.02% VDD, 2.47% VSS (VSS miss) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, 51499a2 |
@@ -207,7 +220,7 @@ The flow is driven by make, one Tcl script per stage, with a database saved afte
 | `make floorplan pdn` | outline, macros, pins, taps and power grid |
 | `make global_place place` | scan flops, chains by location, placement and repair |
 | `make cts route finish gds` | clock tree, routing, fill and the GDS |
-| `make eco` | one round of timing repair and rerouting on the routed database, read by `finish` for a level whose `flow/LEVEL.eco.mk` sets `ECO = 1` (off for the top since its one run left routing violations) |
+| `make eco` | one round of timing repair on the routed database by threshold swaps (setup, slew, hold, and hold on the capture clock), with delay buffers routed alone where `ECO_HOLD_BUFFERS` is set, read by `finish` for a level whose `flow/LEVEL.eco.mk` sets `ECO = 1` (the top) |
 | `make views VIEW_SOURCE=final` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make checks` | the project's own checks (`checks/checks.mk`) |
 | `make faults` | each of the top's own checks on a copy with one planted fault, passing only when the check fails |
