@@ -31,8 +31,13 @@ set slew_swaps [vt_swap_slew ss]
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 puts "eco hold with $::env(SCAN_ENABLE) low: [format %.1f [sta::worst_slack -min -corner ff]] ps"
 set hold_swaps [vt_swap_hold ff ss $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
-set clock_hold_swaps [vt_swap_clock_hold ff ss $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+# A clock swap moves the capture edge of every register below it, so it may take setup down to its
+# own, smaller margin (ECO_CLOCK_HOLD_SETUP_MARGIN): no wire changes in the round, and its timing
+# read within 3 ps of sign-off's at 440fd33 and 6f13099. The setup swaps then take the paths under
+# the round's setup margin back over it.
+set clock_hold_swaps [vt_swap_clock_hold ff ss $::env(ECO_HOLD_MARGIN) $::env(ECO_CLOCK_HOLD_SETUP_MARGIN)]
 if {$clock_hold_swaps > 0} {
+  incr setup_swaps [vt_swap_setup ss $::env(ECO_SETUP_MARGIN) 3]
   incr hold_swaps [vt_swap_hold ff ss $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
 }
 puts "eco hold with $::env(SCAN_ENABLE) low after the swaps: [format %.1f [sta::worst_slack -min -corner ff]] ps"
