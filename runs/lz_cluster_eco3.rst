@@ -18,8 +18,12 @@ What was run
   of its routed database (``openroad`` on build/lz_cluster/eco.odb with its SPEF at SS).
 * ``make signoff SIGNOFF_THREADS=8`` on a clean clone of 16fa956 in a build folder of its own.
 * The top rebuilt from synthesis at 62e6580 (partition views with slew limits on their inputs),
-  in a worktree and build folder of its own, with ``make LEVEL=lz_cluster THREADS=8 route``;
-  see the last section.
+  in a worktree and build folder of its own seeded with this build's partition database, with
+  ``make LEVEL=lz_cluster THREADS=8 route``, then ``make LEVEL=lz_cluster THREADS=8 gds`` at
+  62e6580 and at 16f3458, ``signoff run signoff/lz_engine.toml -j 6`` there on the new views
+  (SIGNOFF PASS, 28 checks, every recorded figure the same), ``signoff run
+  signoff/lz_cluster.toml -j 14 --record`` at 16f3458 (its figures are those now in
+  runs/signoff.csv) and the own checks as above; see the last section.
 
 Hold on the capture clock
 -------------------------
@@ -172,5 +176,79 @@ The placed figure of 51499a2 was the ``rst_n`` to ``s_axis_tready`` bound in shi
 the views'. The first global-route estimate read -282.8 ps, worse than the old build's; its worst path was
 not read.
 
-Detailed routing of this build had not ended when this record was written; it has no extraction
-or sign-off run here.
+Detailed routing ended with no violations after 9 passes (18,496 after the first; the stage took
+9,700 s), and the route stage's extraction read setup -111.0 ps at SS and hold -17.9 ps at FF
+(-184.6 and -19.1 ps at 51499a2).
+
+The ECO round of 6f13099 on it: 1,333 setup swaps and 70 slew drivers took setup to +20.5 ps,
+16 data-cell swaps took hold (``scan_en`` low) from -17.9 to -8.2 ps, and three clock swaps
+(``clock_tap_north_0``, the repeater ``wire24831``, ``north.lane_a_valid[0]`` to SLVT) to
+-2.0 ps. The branch's root buffer ``clock_branch_north_0`` would have mended the rest, but it
+took setup to +16.7 ps, under the round's 20 ps margin, and was refused. Sign-off of that
+database read hold -1.9 ps at FF on ``lane_a_target[0]`` to ``north.lane_a_valid[0]`` (the run
+was stopped once slack had been read).
+
+So at 16f3458 the clock swaps for hold may take setup down to ``ECO_CLOCK_HOLD_SETUP_MARGIN``
+(10 ps), and setup swaps then take the paths under the round's 20 ps margin back over it: no wire
+changes in the round, and the round's timing read within 3 ps of sign-off's at 440fd33 and
+6f13099. The round then swapped ``clock_branch_north_0`` as well, and 10 setup swaps took setup
+from +16.7 back to +20.5 ps; hold +0.3 ps (``scan_en`` low), 4 clock swaps, 186 s.
+
+``signoff run signoff/lz_cluster.toml -j 14 --record`` in the rebuild's worktree at 16f3458 gave
+SIGNOFF OPEN, 26 checks passing (lock is not applicable there, since the worktree has no locked
+limits beside it); open: ir, clocks, electrical.
+
+=============================  ==============================  ==============================
+Item                           6f13099 (routed top of          16f3458 (rebuilt on views
+                               51499a2)                        with input slew limits)
+=============================  ==============================  ==============================
+setup, SS                      +21.0 ps                        +21.2 ps
+hold, FF                       +0.4 ps                         +0.5 ps
+clock slew, TT                 82.7 ps on 4 pins               133.7 ps on 23 pins
+slew over 320 ps, SS           38 pins (488 ps), partition     63 pins (539 ps), one of them
+                               inputs not counted              a partition input (352 ps)
+static drop, VSS               2.47%                           2.47%
+wire length                    1,390,480 um                    1,425,130 um
+throughput goal                6.439 bytes a cycle             6.439 bytes a cycle
+=============================  ==============================  ==============================
+
+The partition inputs over 320 ps at SS went from 317 (unseen) to one (``engine_2/drain_addr[4]``,
+352 ps, seen). The clock slew is worse: 19 of the 23 pins hang on the centre channel's two leaf
+nets below ``clock_tap_middle``, whose drivers reach the core reset synchronizer, the stretcher,
+the merge's middle registers and the event pipe over long leaf wires (up to 137.9 ps at SS in the
+flow's timing); the other 4 are the ``south_0`` leaf's, as before. Slew on top nets went from 38
+to 63 pins at SS. Neither is mended by a threshold swap; both need the tree stage and repair to
+bound leaf and net length.
+
+.. image:: lz_cluster_route6.png
+
+The rebuilt top at 16f3458 (runs/lz_cluster_route6.png, written by ``make LEVEL=lz_cluster
+VIEW_SOURCE=final image`` and reduced to 1400 by 700 pixels).
+
+Own checks at 16f3458, with ``CHECK_THREADS=14`` in the rebuild's worktree on its sign-off
+run's extraction:
+
+=============================  ===================================================
+Check                          16f3458 (6f13099)
+=============================  ===================================================
+scan shift                     pass, 74 chains, longest 659 flops
+four-state reset               pass, RTL and netlist
+flat timing, SS                setup -0.3 ps (miss), on ``m_axis_tready`` to
+                               ``m_axis_tdata[33]``, a top path from an input
+                               port; across the boundary +8.4 ps (-151.3 ps);
+                               hold +25.6 ps
+flat timing, FF                pass: setup +207.2 ps, hold +0.5 ps (-4.7 ps)
+flat insertion                 pass, 534.0 / 435.0 / 383.6 ps at SS / TT / FF
+flat skew                      pass, 71.1 / 65.6 / 69.1 ps (106.8 / 105.6 / 107.2)
+RC correlation, top            C -5.7%, 56.7% of nets within 15% (miss); R pass
+cell use                       pass (SLVT 2.8%, 1,106 of 40,129 cells)
+partitions                     pass (52.9%, channels 10.26 to 10.37 um)
+stage margins                  placed +81.0 ps (pass), tree +34.7 ps (at least
+                               40, miss), routed -111.0 ps (miss); sign-off
+                               +21.2 ps, 13.5 ps off the tree's (pass)
+=============================  ===================================================
+
+Flat timing across the boundary now agrees with the partition's model to within 13 ps at SS
+(+8.4 against +21.2 ps). The flat miss of 0.3 ps is on a path that stays inside the top, from
+the ``m_axis_tready`` port to the egress data enables, which sign-off reads passing; why the two
+differ by about 21 ps on that path was not read.

@@ -408,6 +408,66 @@ Area is standard cells, taps and macros over the core.
      - 0 (routing and DRC pass)
      - 38,579
      - 136,174 (69)
+   * - lz_cluster
+     - 811f053 (flow of 62e6580)
+     - placement (views with input slew limits)
+     - +81.0
+     - 0
+     - -8.4
+     - not run
+     - not run
+     - 33,807
+     - 135,466 (69)
+   * - lz_cluster
+     - 811f053 (flow of 62e6580)
+     - clock tree
+     - +34.7
+     - 0
+     - +8.7
+     - not run
+     - not run
+     - 37,318
+     - 135,882 (69)
+   * - lz_cluster
+     - 811f053 (flow of 62e6580)
+     - global route (estimate)
+     - -27.8
+     - -126.4
+     - +2.4
+     - 0
+     - not run
+     - 40,129
+     - 136,350 (70)
+   * - lz_cluster
+     - 811f053 (flow of 62e6580)
+     - detailed route (extracted by the route stage)
+     - -111.0
+     - -4,384.3
+     - -17.9
+     - 0
+     - 0 routing
+     - 40,129
+     - 136,350 (70)
+   * - lz_cluster
+     - 811f053 (flow of 16f3458)
+     - ECO round (extracted by the stage)
+     - +20.5
+     - 0
+     - +0.3
+     - 0
+     - 0 routing (no wire changed)
+     - 40,129
+     - 136,350 (70)
+   * - lz_cluster
+     - 811f053 (flow of 16f3458)
+     - final, sign-off run (recorded)
+     - +21.2
+     - 0
+     - +0.5
+     - 0
+     - 0 (routing and DRC pass)
+     - 40,129
+     - 136,350 (70)
 
 Records:
 
