@@ -27,7 +27,8 @@ runs/lz_cluster_place.png). The routed partition is in runs/lz_engine_route.png.
 16f3458: the top rebuilt from synthesis on partition views whose inputs carry the cell library's
 slew limit (62e6580), routed with no violations, after the ECO round's threshold swaps
 (runs/lz_cluster_eco3.rst). It gives SIGNOFF OPEN, 26 checks passing (the locked limits were not
-beside that build's worktree, so lock did not apply; it passes on the main checkout): setup and
+beside that build's worktree, so lock did not apply; it passed on the main checkout in the run
+of 3b27aa1): setup and
 hold pass at every corner and mode (+21.2 ps at SS, +0.5 ps at FF); clock slew (133.7 ps at TT on
 23 pins), slew on 63 pins at SS and the static drop on VSS (2.47%) stay open, each in
 signoff/pending. The flat timing check had found that the partition's earlier views, with no
