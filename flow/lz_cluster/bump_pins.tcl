@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] bumps.tcl]
 # pad's length of each such strap at the strap's own width: no M9 shape is wider than a strap.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set sites [bump_sites [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set sites [bump_sites [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] [engine_centres]]
 set m9 [[ord::get_db_tech] findLayer M9]
 set half_pad [ord::microns_to_dbu [expr {$bump_pad / 2.0}]]
 foreach net_name {VDD VSS} {

@@ -202,7 +202,14 @@ foreach region $parts {
   if {$ndr ne "NULL"} {
     $branch_net setNonDefaultRule $ndr
   }
-  lappend ::clock_tree_nets [$tap_net getName]
+  # The centre channel's sinks hang on its tap alone. A tree below it put its buffers in the north
+  # band, since the channel's rows are full, and its two leaf wires ran back over a partition to the
+  # reset synchronizer and the merge's middle registers: 133.7 ps of clock slew at TT on the routed
+  # top of 16f3458, against the limit of 60. The tap stands in the channel at their centre, about
+  # 50 um from the farthest. A channel with more than 32 sinks still gets a tree.
+  if {$region ne "middle" || $count > 32} {
+    lappend ::clock_tree_nets [$tap_net getName]
+  }
   puts [format "clock branch %s: %d sinks, tap at (%.1f, %.1f)" $region $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 

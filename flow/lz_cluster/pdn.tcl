@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] bumps.tcl]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set sites [bump_sites [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set sites [bump_sites [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] [engine_centres]]
 set first_column [lindex $sites 0 1]
 
 # supplies
@@ -23,10 +23,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN
 # The solver draws each engine's current from its M6 pins where they cross the M7 strap nearest
 # its centre, so that current crosses M8 sideways to the nearest bump column of each net: with M8
 # at 1.6 um on a 12 um pitch and one 1.6 um M9 strap a column, the drop read 4.64% on VDD and
-# 4.99% on VSS on the routed top of 98bfb5d. M8, which carries only supply, is now as dense as
-# its spacing rule allows at 1.8 um, and each bump lands on three M9 straps of its net.
+# 4.99% on VSS on the routed top of 98bfb5d. M8, which carries only supply, now takes the
+# layer's widest strap (2.0 um) at the 1.0 um spacing that wide M8 needs, and each bump lands on
+# three M9 straps of its net. On the routed top of 16f3458, M8 straps at 1.8 um read 2.47% on VSS,
+# and the same grid with 2.0 um straps 2.40% (the sign-off drop script, run on a changed copy).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 # three M9 straps of 1.8 um under each bump column, 5 um apart: the grid generator dropped the
 # middle strap of a group at 3 um
 foreach shift {-5.0 0.0 5.0} {

@@ -46,6 +46,23 @@ global_connect
 global_route -end_incremental -congestion_report_file $result_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 
+# Slew and capacitance are repaired again where the closed routes read any pin over its limit.
+# The first repair estimates the nets of its own buffers before they have routes, and the timing
+# repair after it reworks more. On the closed routes of 16f3458, 24 pins read over the slew limit
+# (wire24112/A at 463 ps), and 63 pins at sign-off.
+set slew_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "slew and capacitance violations on the closed routes: $slew_violations"
+if {$slew_violations > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "slew repaired on the closed routes: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, [sta::max_slew_violation_count] slew violations"
+}
+
 # Hold repair above reads the nets that repair_design and the clock hook changed before they have
 # global routes of their own. At d840085 the top's repair ended at +10.8 ps in its own estimate,
 # and the closed, freshly estimated routes read -57.6 ps at FF. So hold is read again on the
