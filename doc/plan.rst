@@ -238,7 +238,9 @@ length, 117.5 um to the middle of each pair of columns and 58.75 um on to each c
 Branches of matched wire length from the same root feed the two row bands, the west band and the
 east band. The few registers in the centre channel (the core reset synchronizer among them) take a
 short fifth branch from the root, brought to the partitions' mean sink arrival by buffers, as the
-partition's own tree is. The trunk and the H-tree run on M6 and M7 with a triple-width, double-spacing rule, with
+partition's own tree is. They hang on that branch's tap without a tree below it, because the
+channel's rows are full. A tree there had its buffers placed in the north band, and its leaf wires
+ran back over a partition (133.7 ps of clock slew at TT on the routed top of 16f3458). The trunk and the H-tree run on M6 and M7 with a triple-width, double-spacing rule, with
 BUFx16f repeaters (LVT) at most 200 um apart. The rule is triple rather than double width because
 the kit's rules forbid M4 to M7 wires at an even multiple of their minimum width (M6.W.3 and
 M7.W.3 broke on the double-width trunk at 98bfb5d). The global router has so far put the trunk
@@ -340,12 +342,15 @@ M7 straps over the whole die, which land on the partition M6 pins and on the top
 straps, and an M8 and M9 mesh fed from bumps on M9. The bump pattern is the package's power feed.
 Bumps of one net are 50 um apart in a column, VDD and VSS columns alternate 25 um apart, and the VSS
 columns are shifted 25 um north, so the nearest neighbours of every bump are of the other net.
-The pattern has an even number of columns, as many of each net, and is centred on the die. On the
+The pattern has an even number of columns, as many of each net, centred on the die and then moved
+east or west by the partitions' mean offset from the midpoint between two columns. On the
 629.568 x 314.82 um die this gives 24 columns of 6 bumps, 72 for each net, with the pads 16 um
-square and at least 12 um from the die edge. Each column stands on three 1.8 um M9 straps of its
-own net, 5 um apart, all under the pad. M8 carries only supply, in 1.8 um straps on a 6 um
-pitch, as dense as its spacing rule allows at that width; M8 and M9 are held under 2 um wide by
-the rules, so the supply pin of a bump is the pad's length of each strap under it.
+square and at least 12 um from the die edge, moved 1.38 um east, so that each partition's centre
+lies 11.6 to 13.4 um from a column of each net. Each column stands on three 1.8 um M9 straps of
+its own net, 5 um apart, all under the pad. M8 carries only supply, in 2.0 um straps on a 6 um
+pitch, the widest strap that the rules allow at the 1.0 um spacing that wide M8 needs. M8 and
+M9 are held to 2 um wide by the rules, so the supply pin of a bump is the pad's length of each
+strap under it.
 
 The solver that judges the drop draws each partition's whole current from its M6 pins where they
 cross the top's M7 strap nearest the partition's centre, so that current crosses M8 sideways to
@@ -353,7 +358,10 @@ the nearest column of each net. With 25 columns every partition sat on a column 
 25 um from the other's; with 24, each partition's centre lies 10 to 15 um from a column of each
 net. On the routed grid of 98bfb5d, reworked in a scratch run with the solver's own script, the
 drop read 4.80% (VDD) and 5.08% (VSS) with the first grid, 2.40% and 2.76% with the denser M8
-and the three straps, and 2.02% and 2.47% with 24 columns as well.
+and the three straps, and 2.02% and 2.47% with 24 columns as well. On the routed top of 16f3458,
+reworked the same way, moving the columns took the VSS drop from 2.47% to 2.38% and the 2.0 um
+M8 straps to 2.33% (VDD 2.02%, 1.88% and 1.86%). The partitions' mean offset alone was used,
+because the worst partition changes with each shift.
 
 The specification's static drop limit of 3% per rail is shared between the levels, because their
 drops add:

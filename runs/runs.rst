@@ -468,6 +468,56 @@ Area is standard cells, taps and macros over the core.
      - 0 (routing and DRC pass)
      - 40,129
      - 136,350 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d)
+     - clock tree
+     - +34.9
+     - 0
+     - +8.7
+     - not run
+     - not run
+     - 37,322
+     - 135,882 (69)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d)
+     - global route (estimate, after the second slew repair)
+     - -57.0
+     - -244.0
+     - +0.4
+     - 0
+     - not run
+     - 40,582
+     - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d)
+     - detailed route (extracted by the route stage)
+     - -162.0
+     - -3,798.7
+     - -43.5
+     - 0
+     - 0 routing
+     - 40,582
+     - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d)
+     - ECO round (extracted by the stage)
+     - +25.4
+     - 0
+     - -24.6
+     - 0
+     - 0 routing (no wire changed)
+     - 40,582
+     - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d)
+     - final, sign-off run (recorded)
+     - +26.1
+     - 0
+     - -24.6
+     - 0
+     - 0 (routing and DRC pass)
+     - 40,582
+     - 136,441 (70)
 
 Records:
 
@@ -505,3 +555,6 @@ Records:
 * lz_cluster_eco3.rst: hold on the capture clock in the ECO round and its sign-off run, the flat
   path across the boundary and the partition inputs that the views hid, ``make signoff`` on a
   clean clone of 16fa956, and the top rebuilt on views with slew limits.
+* lz_cluster_route7.rst: the top rebuilt at 603d74d with the bump columns aligned to the
+  partitions' centres and 2.0 um M8 straps, the centre channel's registers on their clock tap
+  alone and a second slew repair on the closed global routes, and its sign-off run.

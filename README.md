@@ -11,12 +11,12 @@ table, nine-cycle lookup chain, token packer and a 4 KB output buffer) and is ha
 placed eight times. The top `lz_cluster` holds twelve staging banks, the slot allocator, the
 priming arbiter with its two read lanes, the output merge, the APB slave and the resets.
 
-![routed lz_cluster](runs/lz_cluster_route6.png)
+![routed lz_cluster](runs/lz_cluster_route7.png)
 
-The routed top at 16f3458 (RTL of 811f053), rebuilt on the partition views with input slew
-limits: twelve staging banks in the west band, the eight `lz_engine` copies in two rows (north
+The routed top at 603d74d (RTL of 811f053): twelve staging banks in the west band, the eight `lz_engine` copies in two rows (north
 R0, south MX), the lanes and return buses in the north and south bands, and the wires that cross
-the engines on M7 (runs/lz_cluster_eco3.rst; the routed top of 51499a2 is in
+the engines on M7 (runs/lz_cluster_route7.rst; the routed top of 16f3458 is in
+runs/lz_cluster_route6.png, that of 51499a2 in
 runs/lz_cluster_route5.png, that of 65861ce in runs/lz_cluster_route3.png, that of 9d259f1 in
 runs/lz_cluster_route.png, the tree stage in runs/lz_cluster_cts.png, the placement at de0d21e in
 runs/lz_cluster_place.png). The routed partition is in runs/lz_engine_route.png.
@@ -24,18 +24,27 @@ runs/lz_cluster_place.png). The routed partition is in runs/lz_engine_route.png.
 ## Status
 
 **Not signed off.** The partition passes its own sign-off. The top's recorded sign-off run is of
-16f3458: the top rebuilt from synthesis on partition views whose inputs carry the cell library's
-slew limit (62e6580), routed with no violations, after the ECO round's threshold swaps
-(runs/lz_cluster_eco3.rst). It gives SIGNOFF OPEN, 26 checks passing (the locked limits were not
-beside that build's worktree, so lock did not apply; it passed on the main checkout in the run
-of 3b27aa1): setup and
-hold pass at every corner and mode (+21.2 ps at SS, +0.5 ps at FF); clock slew (133.7 ps at TT on
-23 pins), slew on 63 pins at SS and the static drop on VSS (2.47%) stay open, each in
-signoff/pending. The flat timing check had found that the partition's earlier views, with no
-slew limit on their inputs, hid 317 partition input pins over 320 ps at SS (up to 3.0 ns) from
-the top's repair and from sign-off; on the new views one is left, and sign-off sees it. `make
-signoff` has still not run to its end.
+603d74d: the top rebuilt on the same partition database with the bump columns aligned to the
+partitions' centres, 2.0 um M8 straps, the centre channel's registers on their clock tap alone,
+and a second slew repair on the closed global routes (runs/lz_cluster_route7.rst). It gives
+SIGNOFF FAIL with 25 checks passing (lock not applicable in that worktree): ir failed only on its
+stale pending row, since the drop now passes on both rails (1.82% VDD, 2.34% VSS), and slack on
+hold (the ir row has since been taken out of signoff/pending). Clock slew is over 60 ps at TT on
+3 pins (23 at 16f3458) and signal slew over 320 ps at SS on 34 pins (63), each in signoff/pending.
+Hold misses by 24.6 ps at FF on one path that the ECO round had only just mended at 16f3458, and
+setup passes (+26.1 ps at SS). `make signoff` has still not run to its end.
 
+- `lz_cluster` at 603d74d, built by `make LEVEL=lz_cluster THREADS=8 gds` in a build folder of its
+  own seeded with the partition's build of 16f3458 (the partition's route stage ran again and
+  came out byte for byte the same), and `signoff run signoff/lz_cluster.toml -j 12 --record`
+  there: sign-off setup +26.1 ps at SS, hold -24.6 ps at FF (3 endpoints);
+  flow +81.0 ps placed, +34.9 ps after the tree, -57.0 ps at global route, -162.0 ps extracted
+  by the route stage, +25.4 ps after the ECO round; no routing violations. Own checks on it: scan
+  shift, four-state reset, flat insertion (539.9 ps at SS), flat skew (73.2, 82.0, 87.6 ps at SS,
+  TT, FF), cell use (SLVT 2.4%), partitions and the placed and sign-off margins pass; flat timing
+  (SS setup -39.4 ps across the boundary on `south.reset` to `engine_7`'s hash table reset, FF
+  hold -24.6 ps as in sign-off), top RC correlation (C -5.6%, 56.5%) and the tree (34.9 ps) and
+  route (-162.0 ps) margins fail.
 - `lz_cluster` at 16f3458, rebuilt from synthesis by `make LEVEL=lz_cluster THREADS=8 route` and
   `gds` in a build folder of its own seeded with this partition's database, and `signoff run
   signoff/lz_cluster.toml -j 14 --record` there: setup +81.0 ps placed (-41.4 at 51499a2), +34.7
@@ -140,18 +149,18 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   band to the north and south lanes and the merge's tap, some 500 um of buffered wire in one
   cycle (-285.8 ps at sign-off of 65861ce, -158.2 ps at global route of 811f053). No clock
   balance removes them; they need a register stage or placement nearer the middle.
-- Setup reads 83 ps worse extracted than at global route on the top (-27.8 to -111.0 ps at
-  16f3458; -137.4 to -287.4 ps at 65861ce), and the RC correlation check finds wire C before routing 5.1% low, with 57.5% of
+- Setup reads 83 to 105 ps worse extracted than at global route on the top (-57.0 to -162.0 ps
+  at 603d74d, -27.8 to -111.0 ps at 16f3458; -137.4 to -287.4 ps at 65861ce), and the RC correlation check finds wire C before routing 5.1% low, with 57.5% of
   the top's nets within 15%: the per-layer RC is fitted on the engine's nets.
 - At global route of 811f053 the west band's two clock branches spread 162 and 85 ps, against 37
   and 35 ps at the tree stage. A scratch global route read the late sinks at the band's east
   edge (the ingress's lane registers at 587 ps, the allocator at 538 ps) on leaves fed across the
   staging banks from the tree's spine; the lane registers that launch the worst paths are the
   latest sinks of their branch. That edge needs branches of its own.
-- The ECO round with delay buffers stalled in detailed routing at 54 violations (M2 spacing between untouched clock nets and the rails, e138cd0), as its resizing form had at 2,463 (7a1fb47); the cause was not found, and the round runs without buffers. Hold now passes by faster flavours on the capture clock (6f13099, 16f3458), by 0.5 ps at FF in sign-off of the rebuilt top, a thin margin; those swaps make whole branches earlier (on the rebuilt top the north band's `north_0` branch from its root buffer).
-- Flat timing read setup 172 ps worse across the partition boundary than sign-off on the partition's views at 6f13099 (-151.3 against +21.0 ps): the net to three engines' `drain_addr[6]` reached the hold cell behind the pin with a 912 ps transition, which the views, with no slew limit on their inputs, hid from the top's repair and from sign-off (317 partition inputs over 320 ps at SS). The views carry the library's limit since 62e6580, and on the top rebuilt on them flat timing reads +8.4 ps across the boundary against +21.2 ps in sign-off. Their input constraints stay scalars read at an ideal transition, so a transition under the limit still costs time that only the flat check sees.
+- The ECO round with delay buffers stalled in detailed routing at 54 violations (M2 spacing between untouched clock nets and the rails, e138cd0), as its resizing form had at 2,463 (7a1fb47); the cause was not found, and the round runs without buffers. Hold passed by faster flavours on the capture clock at 6f13099 and 16f3458, by 0.5 ps at FF, a thin margin; those swaps make whole branches earlier (the north band's `north_0` branch from its root buffer). At 603d74d the same path, `lane_a_target[0]` on the `west_edge_1` branch to `north.lane_a_valid[0]` on `north_0` (about 100 ps of skew at FF over 73 ps of data path at RVT), read -43.5 ps in the route stage's extraction, and the swaps left -24.6 ps. It needs delay cells routed in the round, or the two branches brought closer at FF.
+- Flat timing read setup 172 ps worse across the partition boundary than sign-off on the partition's views at 6f13099 (-151.3 against +21.0 ps): the net to three engines' `drain_addr[6]` reached the hold cell behind the pin with a 912 ps transition, which the views, with no slew limit on their inputs, hid from the top's repair and from sign-off (317 partition inputs over 320 ps at SS). The views carry the library's limit since 62e6580, and on the top rebuilt on them flat timing reads +8.4 ps across the boundary against +21.2 ps in sign-off. Their input constraints stay scalars read at an ideal transition, so a transition under the limit still costs time that only the flat check sees. The flat check's port budgets reference the register nearest the mean clock arrival of the flat design, the partitions' registers included, where sign-off takes the top's own: at 16f3458 that put `m_axis_tready`'s budget on a pin 27 ps later (551.2 against 524.3 ps at SS), and read -0.3 ps on a path that sign-off passes by 26.6 ps.
 - The route stage's balance can only take delay buffers away from a late branch.
-- Clock slew on the rebuilt top (16f3458) is over 60 ps on 23 pins at TT, 19 of them on the centre channel's two leaf nets below `clock_tap_middle` (up to 133.7 ps), whose registers (the core reset synchronizer, the stretcher, the merge's middle registers, the event pipe) are spread along the channel; the tree stage does not bound a leaf's wire length, and the top's slew on 63 signal pins at SS likewise needs repair that bounds long nets.
+- Clock slew at 603d74d is over 60 ps on 3 pins at TT (65.8 ps), at the end of a `south_0` leaf; the tree stage does not bound a leaf's wire length. Signal slew is over 320 ps on 34 pins at SS after the second repair on the closed global routes, on long buffered wires that detailed routing put on lower layers than the estimate.
 - The route stage's hold repair ends met in its own estimate and misses once the global routes
   are closed and read afresh: +15.0 ps against -47.0 ps at FF at 51499a2 (+10.8 against -57.6
   at d840085). Since d72dbd0 a round of repair on the closed routes follows, which took 51499a2
@@ -165,7 +174,7 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   likewise on M4 and M5). Since 1aba711 the H-tree's leaf nets take the default rule at the tree
   stage; the routed top of 51499a2 has no routing violations and passes sign-off's drc, where
   65861ce had 24 violations and 4 M5.AUX.3 markers at the engines' clock pins.
-- The static drop on VSS (2.47%) needs a denser grid on M7 over the engines, which was not made.
+- The top's static drop passes with little room: 2.34% on VSS against 2.4% at 603d74d (16.4 mV, engine_0), since the solver draws each partition's current from one M7 strap.
 - `make signoff` has not been run end to end; the top's sign-off runs were run by hand on the
   make-built layout. On clean clones it built and signed off the partition (SIGNOFF PASS at 3ea8eb9
   and 16fa956), and was stopped by hand in the top's route stage and its global placement. Since d72dbd0 the target runs the own checks whatever the top's sign-off
@@ -191,21 +200,21 @@ Figures below come from the commits named with them.
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
 | Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, d8d6116 |
-| Core clock, top | 943 ps at SS | sign-off (extracted): setup +21.2 ps at SS, hold +0.5 ps at FF; flow: +81.0 ps placed, +34.7 ps after the tree, -27.8 ps at global route, -111.0 ps extracted by the route stage, +20.5 ps after the ECO round's threshold swaps. On the routed top of 51499a2 (older partition views): sign-off +21.0 / +0.4 ps at 6f13099, hold -9.7 ps at 440fd33, -183.9 / -17.4 ps before the round | `signoff run signoff/lz_cluster.toml --record` and `make LEVEL=lz_cluster gds`, 16f3458 (runs/lz_cluster_eco3.rst); 6f13099; 440fd33 (runs/lz_cluster_eco2.rst); 51499a2 (runs/lz_cluster_route5.rst) |
+| Core clock, top | 943 ps at SS | sign-off (extracted): setup +26.1 ps at SS, hold -24.6 ps at FF (3 endpoints, miss); flow: +81.0 ps placed, +34.9 ps after the tree, -57.0 ps at global route, -162.0 ps extracted by the route stage, +25.4 ps after the ECO round's threshold swaps. At 16f3458: sign-off +21.2 / +0.5 ps; on the routed top of 51499a2 (older partition views): +21.0 / +0.4 ps at 6f13099, -183.9 / -17.4 ps before the round | `signoff run signoff/lz_cluster.toml --record` and `make LEVEL=lz_cluster gds`, 603d74d (runs/lz_cluster_route7.rst); 16f3458 (runs/lz_cluster_eco3.rst); 6f13099; 51499a2 (runs/lz_cluster_route5.rst) |
 | Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab; sign-off's goals check, 65861ce |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
 | Partition cells | about 24,000 | 21,535 synthesized, 25,073 placed (`MATCH_BYTES` = 24) | engine sign-off run, de0d21e |
-| Top cells | about 14,000 | 25,592 synthesized (sign-off), 33,807 placed, 40,129 routed | 16f3458 (runs/lz_cluster_eco3.rst) |
+| Top cells | about 14,000 | 25,592 synthesized (sign-off), 33,807 placed, 40,582 routed | 603d74d (runs/lz_cluster_route7.rst) |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
 | Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
-| Clock insertion | at most 595 ps, flat | top flat: 534.0 ps at SS, 435.0 at TT, 383.6 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 16f3458 (runs/lz_cluster_eco3.rst); runs/lz_engine_closure.rst |
-| Clock skew | at most 100 ps, flat | top flat: 71.1, 65.6, 69.1 ps at SS, TT, FF (106.8 ps at SS at 6f13099, 157.8 ps at 65861ce); partition alone 24 ps at SS | `make check-clock-tree`, 16f3458 (runs/lz_cluster_eco3.rst); runs/lz_engine_closure.rst |
-| SLVT share | at most 25% | 1.2% of partition cells, 2.8% of top cells (16f3458, after the ECO round) | `make check-cells-lz_engine`, `make check-cells-lz_cluster` |
+| Clock insertion | at most 595 ps, flat | top flat: 539.9 ps at SS, 452.8 at TT, 404.7 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 603d74d (runs/lz_cluster_route7.rst); runs/lz_engine_closure.rst |
+| Clock skew | at most 100 ps, flat | top flat: 73.2, 82.0, 87.6 ps at SS, TT, FF (71.1 ps at SS at 16f3458, 157.8 ps at 65861ce); partition alone 24 ps at SS | `make check-clock-tree`, 603d74d (runs/lz_cluster_route7.rst); runs/lz_engine_closure.rst |
+| SLVT share | at most 25% | 1.2% of partition cells, 2.4% of top cells (603d74d, after the ECO round) | `make check-cells-lz_engine`, `make check-cells-lz_cluster` |
 | Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass at both levels | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (65861ce) |
-| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 2.02% VDD, 2.47% VSS (VSS miss) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, 16f3458 (as at 51499a2) |
-| RC before routing against extraction | mean within 5%, 90% of nets within 15% | partition R -0.9%, 100%; C +0.2%, 69.8% (miss, rebuilt at d72dbd0). Top R -0.5%, 100%; C -5.7%, 56.7% (miss) | `make check-rc-lz_engine`; `make check-rc-lz_cluster`, 16f3458 |
-| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | partition 80.5, 54.2, 41.3 ps, sign-off 41.2 ps; top 81.0, 34.7, -111.0 ps, sign-off +21.2 ps, 13.5 ps off the tree's (tree and route misses) | `make check-margins-lz_engine`; `make check-margins-lz_cluster`, 16f3458 |
+| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 1.82% VDD, 2.34% VSS (2.02% and 2.47% at 16f3458) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, 603d74d |
+| RC before routing against extraction | mean within 5%, 90% of nets within 15% | partition R -0.9%, 100%; C +0.2%, 69.8% (miss, rebuilt at d72dbd0). Top R -0.5%, 100%; C -5.6%, 56.5% (miss) | `make check-rc-lz_engine`; `make check-rc-lz_cluster`, 603d74d |
+| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | partition 80.5, 54.2, 41.3 ps, sign-off 41.2 ps; top 81.0, 34.9, -162.0 ps, sign-off +26.1 ps, 8.8 ps off the tree's (tree and route misses) | `make check-margins-lz_engine`; `make check-margins-lz_cluster`, 603d74d |
 | Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 659, shift passes on the routed netlists; shift mode timed at the top with the apb chain's ports on `pclk` (passes at 440fd33, +183.6 ps, with the reset ports bounded at 6 ns in that mode; -93.5 ps at 51499a2 under the 943 ps bound) | `make check-scan-lz_engine`, `make check-scan-lz_cluster`, top sign-off run, 51499a2 |
 | Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7, with M8 given no capacity in global routing (routing and DRC pass in sign-off) | engine sign-off run; top sign-off run, 51499a2 |
 | Port budgets | 400 / 380 ps, APB 4.5 ns | in the SDC, passing `signoff --early` on the top | CI |
