@@ -12,4 +12,4 @@ ECO_SETUP_MARGIN = 20
 # No delay buffers: with them (18 buffers, 36 nets), detailed routing of the routed top of 51499a2
 # stalled at 54 violations, 52 of them M2 spacing between untouched clock nets and the rails,
 # after about 100 minutes (e138cd0). The swaps alone leave hold as the route stage left it.
-ECO_HOLD_BUFFERS = 0
+ECO_HOLD_BUFFERS = 1
