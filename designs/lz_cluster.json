@@ -55,7 +55,8 @@
       "+test=overlap",
       "+test=partial",
       "+test=burst",
-      "+test=registers"
+      "+test=registers",
+      "+test=rounds"
     ]
   },
   "spec": "doc/interface.rst",

@@ -213,6 +213,11 @@ def streams():
                                 ("log", False), ("text", True), ("log", False)]).blocks
     result["reset_after"] = replay(8, after)
 
+    # raw blocks on every engine, then unprimed blocks that open with a run
+    rounds = [("random", index == 0) for index in range(8)]
+    rounds += [("zero" if index % 2 else "periodic1", True) for index in range(8)]
+    result["rounds"] = make_stream(8, 7, rounds)
+
     # engine streams
     result["engine_unprimed"] = make_stream(1, 11, [(kind, True) for kind in ENGINE_UNPRIMED_KINDS])
     result["engine_primed"] = make_stream(1, 12, [

@@ -881,6 +881,16 @@ module lz_cluster_tb;
     check_statistics();
   endtask
 
+  // each engine takes a raw block, then an unprimed block that reaches it idle
+  task automatic run_rounds();
+    load_stream(0, "rounds");
+    send_blocks(0, 0, 8);
+    wait_drained(100000);
+    send_blocks(0, 8, 8);
+    wait_drained(100000);
+    check_statistics();
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     bit error;
@@ -961,6 +971,7 @@ module lz_cluster_tb;
       "partial": run_partial();
       "burst": run_burst();
       "registers": run_registers();
+      "rounds": run_rounds();
       default: fail({"unknown test ", test_name});
     endcase
 
