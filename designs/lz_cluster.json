@@ -56,7 +56,8 @@
       "+test=partial",
       "+test=burst",
       "+test=registers",
-      "+test=rounds"
+      "+test=rounds",
+      "+test=egress_reset"
     ]
   },
   "spec": "doc/interface.rst",

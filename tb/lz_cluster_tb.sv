@@ -891,6 +891,21 @@ module lz_cluster_tb;
     check_statistics();
   endtask
 
+  task automatic run_egress_reset();
+    load_stream(0, "reset_before");
+    load_stream(1, "reset_after");
+    ready_mode = 1;
+    ready_percent = 60;
+    send_blocks(0, 0, stream_blocks[0]);
+
+    // core reset with block 0 partly sent
+    while (egress_beat < 8)
+      @(negedge clk);
+    reset_to_secondary(4, stream_blocks[1]);
+    wait_drained(100000);
+    check_statistics();
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     bit error;
@@ -972,6 +987,7 @@ module lz_cluster_tb;
       "burst": run_burst();
       "registers": run_registers();
       "rounds": run_rounds();
+      "egress_reset": run_egress_reset();
       default: fail({"unknown test ", test_name});
     endcase
 
