@@ -518,6 +518,26 @@ Area is standard cells, taps and macros over the core.
      - 0 (routing and DRC pass)
      - 40,582
      - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d, ECO of 2214c49)
+     - ECO round with delay buffers (extracted by the stage)
+     - +25.5
+     - 0
+     - +4.2
+     - 0
+     - 0 routing (4 buffers, 8 nets routed)
+     - 40,586
+     - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d, ECO of 2214c49)
+     - final, sign-off run at a0ec072 (recorded)
+     - +26.3
+     - 0
+     - +4.3
+     - 0
+     - 0 (routing and DRC pass)
+     - 40,586
+     - 136,441 (70)
 
 Records:
 
@@ -558,3 +578,6 @@ Records:
 * lz_cluster_route7.rst: the top rebuilt at 603d74d with the bump columns aligned to the
   partitions' centres and 2.0 um M8 straps, the centre channel's registers on their clock tap
   alone and a second slew repair on the closed global routes, and its sign-off run.
+* lz_cluster_eco4.rst: the ECO round's delay buffers routed clean on the routed top of 603d74d,
+  its sign-off run (SIGNOFF OPEN, hold +4.3 ps) and own checks, and the flat reset path into the
+  partition read in full.

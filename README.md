@@ -24,16 +24,19 @@ runs/lz_cluster_place.png). The routed partition is in runs/lz_engine_route.png.
 ## Status
 
 **Not signed off.** The partition passes its own sign-off. The top's recorded sign-off run is of
-603d74d: the top rebuilt on the same partition database with the bump columns aligned to the
-partitions' centres, 2.0 um M8 straps, the centre channel's registers on their clock tap alone,
-and a second slew repair on the closed global routes (runs/lz_cluster_route7.rst). It gives
-SIGNOFF FAIL with 25 checks passing (lock not applicable in that worktree): ir failed only on its
-stale pending row, since the drop now passes on both rails (1.82% VDD, 2.34% VSS), and slack on
-hold (the ir row has since been taken out of signoff/pending). Clock slew is over 60 ps at TT on
-3 pins (23 at 16f3458) and signal slew over 320 ps at SS on 34 pins (63), each in signoff/pending.
-Hold misses by 24.6 ps at FF on one path that the ECO round had only just mended at 16f3458, and
-setup passes (+26.1 ps at SS). `make signoff` has still not run to its end.
+a0ec072: the routed top of 603d74d (runs/lz_cluster_route7.rst) with the ECO round of 2214c49,
+which now routes the delay buffers that hold needs (runs/lz_cluster_eco4.rst). It gives SIGNOFF
+OPEN with 28 checks passing: setup +26.3 ps at SS and hold +4.3 ps at FF pass, the static drop
+passes on both rails (1.82% VDD, 2.34% VSS), and clock slew over 60 ps at TT on 3 pins and signal
+slew over 320 ps at SS on 34 pins stay open in signoff/pending. MAKE_SIGNOFF_STATUS
 
+- `lz_cluster` at a0ec072 (ECO round of 2214c49 on the routed top of 603d74d), `make
+  LEVEL=lz_cluster THREADS=8 eco`, `finish` and `gds` in the build folder of 603d74d, and `signoff
+  run signoff/lz_cluster.toml -j 6 --record`: sign-off setup +26.3 ps, hold +4.3 ps; the round's
+  4 delay buffers routed with 0 violations, and its extraction read +25.5 / +4.2 ps. Own checks on
+  it: flat timing at FF now passes (hold +4.3 ps); at SS it still misses by 39.5 ps on the reset
+  into `engine_7`, now read in full (the partition's two hold cells on `rst_n` and the view's
+  scalar constraint); the rest as at 603d74d below.
 - `lz_cluster` at 603d74d, built by `make LEVEL=lz_cluster THREADS=8 gds` in a build folder of its
   own seeded with the partition's build of 16f3458 (the partition's route stage ran again and
   came out byte for byte the same), and `signoff run signoff/lz_cluster.toml -j 12 --record`
@@ -157,7 +160,7 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   edge (the ingress's lane registers at 587 ps, the allocator at 538 ps) on leaves fed across the
   staging banks from the tree's spine; the lane registers that launch the worst paths are the
   latest sinks of their branch. That edge needs branches of its own.
-- The ECO round with delay buffers stalled in detailed routing at 54 violations (M2 spacing between untouched clock nets and the rails, e138cd0), as its resizing form had at 2,463 (7a1fb47); the cause was not found, and the round runs without buffers. Hold passed by faster flavours on the capture clock at 6f13099 and 16f3458, by 0.5 ps at FF, a thin margin; those swaps make whole branches earlier (the north band's `north_0` branch from its root buffer). At 603d74d the same path, `lane_a_target[0]` on the `west_edge_1` branch to `north.lane_a_valid[0]` on `north_0` (about 100 ps of skew at FF over 73 ps of data path at RVT), read -43.5 ps in the route stage's extraction, and the swaps left -24.6 ps. It needs delay cells routed in the round, or the two branches brought closer at FF.
+- The ECO round's detailed routing works over the whole die, about 25 minutes a pass, even for a few delay buffers. With 18 of them it stalled at 54 violations (M2 spacing between untouched clock nets and the rails, e138cd0), as its resizing form had at 2,463 (7a1fb47); with 4 at 2214c49 it ended clean after seven passes (66 minutes, 24.7 GB). The cause of the first pass's violations away from the new cells was not found. Hold passed by faster flavours on the capture clock at 6f13099 and 16f3458, by 0.5 ps at FF, a thin margin; those swaps make whole branches earlier (the north band's `north_0` branch from its root buffer). At 603d74d the same path, `lane_a_target[0]` on the `west_edge_1` branch to `north.lane_a_valid[0]` on `north_0` (about 100 ps of skew at FF over 73 ps of data path at RVT), read -43.5 ps in the route stage's extraction, and the swaps left -24.6 ps. The round's delay buffers took it to +4.3 ps at a0ec072. The branches are balanced at SS, one by delay cells and the other mostly by wire, so they part by about 100 ps at FF; balancing them at FF too would spare the hold cells.
 - Flat timing read setup 172 ps worse across the partition boundary than sign-off on the partition's views at 6f13099 (-151.3 against +21.0 ps): the net to three engines' `drain_addr[6]` reached the hold cell behind the pin with a 912 ps transition, which the views, with no slew limit on their inputs, hid from the top's repair and from sign-off (317 partition inputs over 320 ps at SS). The views carry the library's limit since 62e6580, and on the top rebuilt on them flat timing reads +8.4 ps across the boundary against +21.2 ps in sign-off. Their input constraints stay scalars read at an ideal transition, so a transition under the limit still costs time that only the flat check sees. The flat check's port budgets reference the register nearest the mean clock arrival of the flat design, the partitions' registers included, where sign-off takes the top's own: at 16f3458 that put `m_axis_tready`'s budget on a pin 27 ps later (551.2 against 524.3 ps at SS), and read -0.3 ps on a path that sign-off passes by 26.6 ps.
 - The route stage's balance can only take delay buffers away from a late branch.
 - Clock slew at 603d74d is over 60 ps on 3 pins at TT (65.8 ps), at the end of a `south_0` leaf; the tree stage does not bound a leaf's wire length. Signal slew is over 320 ps on 34 pins at SS after the second repair on the closed global routes, on long buffered wires that detailed routing put on lower layers than the estimate.
@@ -188,7 +191,17 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   reason alone.
 - Two mutants of the engine survive and are argued equivalent (a busy term in the match length
   unit and a lookahead stream slot), not proved; sign-off's proof stops at 8 cycles.
-- The engine's `rst_n` input path carries two large hold delay cells (about 220 ps) on its way to the hash table's reset.
+- Of the seven mutants that survived the cluster bench, the `rounds` and `egress_reset` runs kill
+  three (the north band's raw outcome term, the lookahead's `&word_present` term and the merge's
+  `waiting` reset). Three are argued equivalent, not proved: the register block's read data also
+  loading on writes (each read's own access reloads it before the APB slave captures it), the
+  output buffer memory's chip enable held high (extra reads, power only), and the packer's extra
+  zero word when the last token ends on a word boundary (past the drained words, or in a 4 KB
+  block that leaves raw). The fourth, engine 6's lookahead `loads_done` inverted, only delays the
+  engine's first lookup by a cycle a block (27,810 workload cycles against 27,809), which the
+  cluster ports do not fix; a check of `fetch_credit` in the engine bench could catch it and was
+  not written. The cluster bench now has 12 runs, the most that sign-off takes.
+- The engine's `rst_n` input path carries two hold delay cells (HB4xp67, about 220 ps at SS) on its way to the hash table's reset, since the partition's SDC gives `rst_n` a minimum input delay of 0. In the flat top they and 450 ps of top repeaters from `south.reset` miss setup by 39.5 ps at SS, which sign-off does not see: the partition's view carries a scalar constraint on `rst_n` (117.2 ps fall), with no input slew and no OCV on the partition's own cells. A minimum input delay taken from the top would remove the cells; it changes the partition's constraints and was not tried.
 - `test_mode` and `scan_en` high are never simulated in the functional bench runs; shift is covered only by the scan shift check.
 - CI's early run of the top reads no engine Liberty, so paths into and out of the engines are judged only at placement.
 - The stage margin check reads the sign-off report, so it cannot be a fault row of the sign-off run that writes that report; it was seen failing on a bad input by hand only.
@@ -200,21 +213,21 @@ Figures below come from the commits named with them.
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
 | Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, d8d6116 |
-| Core clock, top | 943 ps at SS | sign-off (extracted): setup +26.1 ps at SS, hold -24.6 ps at FF (3 endpoints, miss); flow: +81.0 ps placed, +34.9 ps after the tree, -57.0 ps at global route, -162.0 ps extracted by the route stage, +25.4 ps after the ECO round's threshold swaps. At 16f3458: sign-off +21.2 / +0.5 ps; on the routed top of 51499a2 (older partition views): +21.0 / +0.4 ps at 6f13099, -183.9 / -17.4 ps before the round | `signoff run signoff/lz_cluster.toml --record` and `make LEVEL=lz_cluster gds`, 603d74d (runs/lz_cluster_route7.rst); 16f3458 (runs/lz_cluster_eco3.rst); 6f13099; 51499a2 (runs/lz_cluster_route5.rst) |
+| Core clock, top | 943 ps at SS | sign-off (extracted): setup +26.3 ps at SS, hold +4.3 ps at FF; flow: +81.0 ps placed, +34.9 ps after the tree, -57.0 ps at global route, -162.0 ps extracted by the route stage, +25.5 / +4.2 ps after the ECO round with its 4 delay buffers. At 603d74d without them: +26.1 / -24.6 ps; at 16f3458: +21.2 / +0.5 ps | `signoff run signoff/lz_cluster.toml --record`, a0ec072 (runs/lz_cluster_eco4.rst); `make LEVEL=lz_cluster gds`, 603d74d and 2214c49 (runs/lz_cluster_route7.rst); 16f3458 (runs/lz_cluster_eco3.rst) |
 | Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab; sign-off's goals check, 65861ce |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
 | Partition cells | about 24,000 | 21,535 synthesized, 25,073 placed (`MATCH_BYTES` = 24) | engine sign-off run, de0d21e |
-| Top cells | about 14,000 | 25,592 synthesized (sign-off), 33,807 placed, 40,582 routed | 603d74d (runs/lz_cluster_route7.rst) |
+| Top cells | about 14,000 | 25,592 synthesized (sign-off), 33,807 placed, 40,582 routed, 40,586 after the ECO round | 603d74d and 2214c49 (runs/lz_cluster_route7.rst, runs/lz_cluster_eco4.rst) |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
 | Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
-| Clock insertion | at most 595 ps, flat | top flat: 539.9 ps at SS, 452.8 at TT, 404.7 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 603d74d (runs/lz_cluster_route7.rst); runs/lz_engine_closure.rst |
-| Clock skew | at most 100 ps, flat | top flat: 73.2, 82.0, 87.6 ps at SS, TT, FF (71.1 ps at SS at 16f3458, 157.8 ps at 65861ce); partition alone 24 ps at SS | `make check-clock-tree`, 603d74d (runs/lz_cluster_route7.rst); runs/lz_engine_closure.rst |
-| SLVT share | at most 25% | 1.2% of partition cells, 2.4% of top cells (603d74d, after the ECO round) | `make check-cells-lz_engine`, `make check-cells-lz_cluster` |
+| Clock insertion | at most 595 ps, flat | top flat: 539.9 ps at SS, 452.8 at TT, 404.7 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, a0ec072 (runs/lz_cluster_eco4.rst); runs/lz_engine_closure.rst |
+| Clock skew | at most 100 ps, flat | top flat: 73.1, 82.0, 87.7 ps at SS, TT, FF (71.1 ps at SS at 16f3458, 157.8 ps at 65861ce); partition alone 24 ps at SS | `make check-clock-tree`, a0ec072 (runs/lz_cluster_eco4.rst); runs/lz_engine_closure.rst |
+| SLVT share | at most 25% | 1.2% of partition cells, 2.4% of top cells (a0ec072, after the ECO round) | `make check-cells-lz_engine`, `make check-cells-lz_cluster` |
 | Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass at both levels | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (65861ce) |
-| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 1.82% VDD, 2.34% VSS (2.02% and 2.47% at 16f3458) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, 603d74d |
+| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 1.82% VDD, 2.34% VSS (2.02% and 2.47% at 16f3458) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, a0ec072 |
 | RC before routing against extraction | mean within 5%, 90% of nets within 15% | partition R -0.9%, 100%; C +0.2%, 69.8% (miss, rebuilt at d72dbd0). Top R -0.5%, 100%; C -5.6%, 56.5% (miss) | `make check-rc-lz_engine`; `make check-rc-lz_cluster`, 603d74d |
-| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | partition 80.5, 54.2, 41.3 ps, sign-off 41.2 ps; top 81.0, 34.9, -162.0 ps, sign-off +26.1 ps, 8.8 ps off the tree's (tree and route misses) | `make check-margins-lz_engine`; `make check-margins-lz_cluster`, 603d74d |
+| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | partition 80.5, 54.2, 41.3 ps, sign-off 41.2 ps; top 81.0, 34.9, -162.0 ps, sign-off +26.3 ps, 8.6 ps off the tree's (tree and route misses) | `make check-margins-lz_engine`; `make check-margins-lz_cluster`, a0ec072 |
 | Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 659, shift passes on the routed netlists; shift mode timed at the top with the apb chain's ports on `pclk` (passes at 440fd33, +183.6 ps, with the reset ports bounded at 6 ns in that mode; -93.5 ps at 51499a2 under the 943 ps bound) | `make check-scan-lz_engine`, `make check-scan-lz_cluster`, top sign-off run, 51499a2 |
 | Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7, with M8 given no capacity in global routing (routing and DRC pass in sign-off) | engine sign-off run; top sign-off run, 51499a2 |
 | Port budgets | 400 / 380 ps, APB 4.5 ns | in the SDC, passing `signoff --early` on the top | CI |
