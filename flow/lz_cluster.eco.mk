@@ -9,7 +9,11 @@
 ECO = 1
 # setup kept at SS after the swaps, above the route stage's extraction
 ECO_SETUP_MARGIN = 20
-# No delay buffers: with them (18 buffers, 36 nets), detailed routing of the routed top of 51499a2
-# stalled at 54 violations, 52 of them M2 spacing between untouched clock nets and the rails,
-# after about 100 minutes (e138cd0). The swaps alone leave hold as the route stage left it.
+# Delay buffers for the hold that the swaps leave, routed in the round. With 18 buffers (36 nets)
+# on the routed top of 51499a2, detailed routing ended at 54 violations, 52 of them M2 spacing
+# between untouched clock nets and the rails, after about 100 minutes (e138cd0), and the round ran
+# without them. On the routed top of 603d74d the swaps left -24.6 ps at FF on one path that no swap
+# mends; the round's 4 delay buffers (8 nets) routed with 0 violations in seven passes (109 after
+# the first, 47, 47, 5, 5, 1, 0), the round taking 66 minutes, and its extraction read hold +4.2 ps
+# and setup +25.5 ps (runs/lz_cluster_eco4.rst).
 ECO_HOLD_BUFFERS = 1
