@@ -518,6 +518,26 @@ Area is standard cells, taps and macros over the core.
      - 0 (routing and DRC pass)
      - 40,582
      - 136,441 (70)
+   * - lz_engine
+     - 811f053 (make signoff, clean clone of f3559f8)
+     - final, sign-off run (SIGNOFF PASS)
+     - +41.2
+     - 0
+     - +10.5
+     - 0
+     - 0 (routing and DRC pass)
+     - 25,073
+     - 7,217 (53)
+   * - lz_cluster
+     - 811f053 (make signoff, clean clone of f3559f8)
+     - final, sign-off run (SIGNOFF OPEN; the database of 603d74d, byte for byte)
+     - +26.1
+     - 0
+     - -24.6
+     - 0
+     - 0 (routing and DRC pass)
+     - 40,582
+     - 136,441 (70)
    * - lz_cluster
      - 811f053 (flow of 603d74d, ECO of 2214c49)
      - ECO round with delay buffers (extracted by the stage)
@@ -581,3 +601,6 @@ Records:
 * lz_cluster_eco4.rst: the ECO round's delay buffers routed clean on the routed top of 603d74d,
   its sign-off run (SIGNOFF OPEN, hold +4.3 ps) and own checks, and the flat reset path into the
   partition read in full.
+* lz_cluster_signoff.rst: ``make signoff`` run to its end on a clean clone of f3559f8, both levels
+  repeating their earlier builds byte for byte, the partition's SIGNOFF PASS, the top's SIGNOFF
+  OPEN, the throughput goal and every own check.

@@ -28,7 +28,10 @@ a0ec072: the routed top of 603d74d (runs/lz_cluster_route7.rst) with the ECO rou
 which now routes the delay buffers that hold needs (runs/lz_cluster_eco4.rst). It gives SIGNOFF
 OPEN with 28 checks passing: setup +26.3 ps at SS and hold +4.3 ps at FF pass, the static drop
 passes on both rails (1.82% VDD, 2.34% VSS), and clock slew over 60 ps at TT on 3 pins and signal
-slew over 320 ps at SS on 34 pins stay open in signoff/pending. MAKE_SIGNOFF_STATUS
+slew over 320 ps at SS on 34 pins stay open in signoff/pending. `make signoff` ran to its end for the first time on a clean clone of f3559f8
+(runs/lz_cluster_signoff.rst), in 4.7 hours: the partition gave SIGNOFF PASS, and the top, built
+exactly as at 603d74d with the round still without delay buffers, SIGNOFF OPEN with 28 checks
+passing (open on hold, clocks and electrical); the throughput goal read 6.439 bytes a cycle.
 
 - `lz_cluster` at a0ec072 (ECO round of 2214c49 on the routed top of 603d74d), `make
   LEVEL=lz_cluster THREADS=8 eco`, `finish` and `gds` in the build folder of 603d74d, and `signoff
@@ -178,10 +181,10 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   stage; the routed top of 51499a2 has no routing violations and passes sign-off's drc, where
   65861ce had 24 violations and 4 M5.AUX.3 markers at the engines' clock pins.
 - The top's static drop passes with little room: 2.34% on VSS against 2.4% at 603d74d (16.4 mV, engine_0), since the solver draws each partition's current from one M7 strap.
-- `make signoff` has not been run end to end; the top's sign-off runs were run by hand on the
-  make-built layout. On clean clones it built and signed off the partition (SIGNOFF PASS at 3ea8eb9
-  and 16fa956), and was stopped by hand in the top's route stage and its global placement. Since d72dbd0 the target runs the own checks whatever the top's sign-off
-  says; that form has not been run either.
+- `make signoff` has run to its end once, on a clean clone of f3559f8 (4.7 hours at eight
+  threads, with the partition's route stage 20 minutes and the top's 2.7 hours); it has not been
+  run at the later commits, whose ECO round adds about an hour of detailed routing. Its own checks
+  ended with exit status 2 on the misses listed in signoff/pending.
 - The core reset synchronizer and stretcher stand in the centre channel rather than the west band,
   so that the stretcher's combinational next state reaches the ingress and the egress in one
   cycle. They and the few other registers there are clocked by a branch of their own.
@@ -214,7 +217,7 @@ Figures below come from the commits named with them.
 | --- | --- | --- | --- |
 | Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, d8d6116 |
 | Core clock, top | 943 ps at SS | sign-off (extracted): setup +26.3 ps at SS, hold +4.3 ps at FF; flow: +81.0 ps placed, +34.9 ps after the tree, -57.0 ps at global route, -162.0 ps extracted by the route stage, +25.5 / +4.2 ps after the ECO round with its 4 delay buffers. At 603d74d without them: +26.1 / -24.6 ps; at 16f3458: +21.2 / +0.5 ps | `signoff run signoff/lz_cluster.toml --record`, a0ec072 (runs/lz_cluster_eco4.rst); `make LEVEL=lz_cluster gds`, 603d74d and 2214c49 (runs/lz_cluster_route7.rst); 16f3458 (runs/lz_cluster_eco3.rst) |
-| Throughput | at least 6.2 bytes a cycle | 6.439 | `lz_cluster_tb +test=workload`, 8382fab; sign-off's goals check, 65861ce |
+| Throughput | at least 6.2 bytes a cycle | 6.439 | sign-off's goals check in `make signoff` on a clean clone of f3559f8 (runs/lz_cluster_signoff.rst); `lz_cluster_tb +test=workload` |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
 | Partition cells | about 24,000 | 21,535 synthesized, 25,073 placed (`MATCH_BYTES` = 24) | engine sign-off run, de0d21e |
