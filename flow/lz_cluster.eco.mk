@@ -17,3 +17,8 @@ ECO_SETUP_MARGIN = 20
 # the first, 47, 47, 5, 5, 1, 0), the round taking 66 minutes, and its extraction read hold +4.2 ps
 # and setup +25.5 ps (runs/lz_cluster_eco4.rst).
 ECO_HOLD_BUFFERS = 1
+# Wide wires for the slew that the swaps leave. On the top of 603d74d 34 pins read over 320 ps at
+# SS (up to 451.5 ps), on nets that cross a vertical channel on about 130 um of minimum-width M3 or
+# M5, and a south-band clock leaf read 66.0 ps at TT on its 89 um of M2; their drivers switch in
+# about 10 ps, so no swap or stronger driver mends them, and no cell may stand in the channels.
+ECO_WIDE_WIRES = 1

@@ -44,13 +44,44 @@ puts "eco hold with $::env(SCAN_ENABLE) low after the swaps: [format %.1f [sta::
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 puts "eco threshold swaps: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
 
-# Without delay buffers (ECO_HOLD_BUFFERS = 0) the round changes no placement and no wire, and the
-# routed database is written as it stands after the swaps.
+# Nets whose pins read over the slew limit at the corner after the swaps, and clock nets with a
+# register clock pin over clock_slew (ps) there. At 603d74d both were wire-dominated (drivers of
+# BUFx12f and over at about 10 ps): the signal nets cross a vertical channel, where no cell may
+# stand, on about 130 um of minimum-width M3 or M5 from the centre channel to a band (34 pins up to
+# 451.5 ps at SS), and a south-band clock leaf runs 89 um along one row (66.0 ps at TT).
+proc eco_wide_nets {corner clock_slew} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner]
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+    if {[llength $pin] != 1} {
+      error "eco: slew violator $name is not one pin"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] [list $net eco_wide]
+  }
+  foreach pin [get_pins -of_objects [get_nets -of_objects [all_registers -clock_pins]] -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $clock_slew} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] [list $net eco_wide_clock]
+    }
+  }
+  return [dict values $nets]
+}
+
+# Without delay buffers (ECO_HOLD_BUFFERS = 0) and wide wires (ECO_WIDE_WIRES = 0) the round changes
+# no placement and no wire, and the routed database is written as it stands after the swaps.
 set changed_cells {}
 set unrouted 0
 set violations 0
 set route_runs 0
-if {$::env(ECO_HOLD_BUFFERS)} {
+set wide_nets {}
+if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
   # the route stage's layers, with its guard layer
   set min_layer $::env(MIN_ROUTING_LAYER)
   set max_layer $::env(MAX_ROUTING_LAYER)
@@ -80,18 +111,50 @@ if {$::env(ECO_HOLD_BUFFERS)} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 
+  # Wide wires for the slew that the swaps leave, where a driver sees mostly wire: three times the
+  # width on M4 to M7 (the clock trunk's width there, which routes clean) and five times on M3 (the
+  # first wide width in the width table of M2 and M3), at the minimum spacing. M2 carries the
+  # cells' pin access in the rows and stays at its minimum width on signal nets; a clock net gets
+  # the wide M2 too, since the south-band leaf runs along its row on M2. The rule is set before
+  # the incremental session starts, so that the global router reads it with the net.
+  if {$::env(ECO_WIDE_WIRES)} {
+    create_ndr -name eco_wide -width {M1:M2 *1 M3 *5 M4:M7 *3 M8:Pad *1}
+    create_ndr -name eco_wide_clock -width {M1 *1 M2:M3 *5 M4:M7 *3 M8:Pad *1}
+    foreach item [eco_wide_nets ss $::env(ECO_CLOCK_SLEW)] {
+      lassign $item net rule
+      $net setNonDefaultRule [$block findNonDefaultRule $rule]
+      lappend wide_nets $net
+      puts "eco: [$net getName] to be routed again with rule $rule"
+    }
+    puts "eco: [llength $wide_nets] nets to route again on wide wires"
+  }
+
   # The incremental session starts from the routed database's own guides and wires: a full
   # global_route here routes no net (every net has wires) and leaves the guides as they are.
   global_route -start_incremental
   # a level's own edits of the routed database, inside the incremental session
   source_hook ECO_PRE_TCL
 
+  # the global router routes again the nets whose pins change in the session: each wide net's
+  # first load is taken off the net and put back
+  foreach net $wide_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+
   # Delay buffers for the hold that the swaps left. Setup is not repaired here by resizing: at
   # 7a1fb47 the resized repeaters' long nets did not route clean again (2,463 violations).
-  unset_dont_use $cells(hold)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
-  set_dont_use $cells(hold)
-  puts "eco repaired: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
+  if {$::env(ECO_HOLD_BUFFERS)} {
+    unset_dont_use $cells(hold)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
+    set_dont_use $cells(hold)
+    puts "eco repaired: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
+  }
 
   # unchanged cells are held while the new and resized ones are legalized around them
   set held {}
@@ -123,6 +186,9 @@ if {$::env(ECO_HOLD_BUFFERS)} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  foreach net $wide_nets {
+    dict set touched [$net getName] $net
   }
   foreach net [$block getNets] {
     set name [$net getName]
@@ -196,7 +262,7 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   close $channel
   puts "eco detailed route violations: $violations after $route_runs runs"
 } else {
-  puts "eco: no delay buffers, no routing"
+  puts "eco: no delay buffers, no wide wires, no routing"
 }
 write_db $result_dir/eco.odb
 
@@ -207,6 +273,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $result_dir/eco.spef
 }
 puts "eco end: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
+set slew_pins_left [sta::max_slew_violation_count]
+puts "eco end: $slew_pins_left pins over their slew limit"
+foreach net $wide_nets {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets [string map {"\[" "\\\[" "\]" "\\\]"} [$net getName]]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  puts [format "eco end: wide net %s, worst load slew %.1f ps" [$net getName] $worst]
+}
 write_stage_report eco
 set channel [open $result_dir/reports/eco.rpt a]
 puts $channel "route_violations $violations"
@@ -217,4 +292,6 @@ puts $channel "eco_threshold_swaps_slew $slew_swaps"
 puts $channel "eco_threshold_swaps_hold $hold_swaps"
 puts $channel "eco_threshold_swaps_clock_hold $clock_hold_swaps"
 puts $channel "eco_nets_rerouted $unrouted"
+puts $channel "eco_wide_nets [llength $wide_nets]"
+puts $channel "eco_slew_pins_left $slew_pins_left"
 close $channel
