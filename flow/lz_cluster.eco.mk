@@ -17,8 +17,13 @@ ECO_SETUP_MARGIN = 20
 # the first, 47, 47, 5, 5, 1, 0), the round taking 66 minutes, and its extraction read hold +4.2 ps
 # and setup +25.5 ps (runs/lz_cluster_eco4.rst).
 ECO_HOLD_BUFFERS = 1
-# Wide wires for the slew that the swaps leave. On the top of 603d74d 34 pins read over 320 ps at
-# SS (up to 451.5 ps), on nets that cross a vertical channel on about 130 um of minimum-width M3 or
-# M5, and a south-band clock leaf read 66.0 ps at TT on its 89 um of M2; their drivers switch in
-# about 10 ps, so no swap or stronger driver mends them, and no cell may stand in the channels.
+# Slew repair for what the swaps leave. On the top of 603d74d 34 pins read over 320 ps at SS (up to
+# 451.5 ps), on nets that cross a vertical channel on about 130 um of minimum-width M3 or M5, and 3
+# clock pins read over 60 ps at TT (up to 65.8 ps) at the far end of a south-band leaf that runs 89
+# um along one row on M2; their drivers switch in about 10 ps, so no swap or stronger driver mends
+# them, and no cell may stand in the channels. The signal nets' long vertical runs go to wide M7 and
+# the far clock pins get a buffer of their own.
 ECO_WIDE_WIRES = 1
+# The clock pins are read at SS in the round, the limit is at TT: the centre channel's tap net read
+# 60.6 ps at SS and 56.4 ps at TT, the south-band leaf 68.6 ps at SS and 66.0 ps at TT.
+ECO_CLOCK_SLEW = 62

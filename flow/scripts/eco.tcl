@@ -44,14 +44,14 @@ puts "eco hold with $::env(SCAN_ENABLE) low after the swaps: [format %.1f [sta::
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 puts "eco threshold swaps: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
 
-# Nets whose pins read over the slew limit at the corner after the swaps, and clock nets with a
-# register clock pin over clock_slew (ps) there. At 603d74d both were wire-dominated (drivers of
-# BUFx12f and over at about 10 ps): the signal nets cross a vertical channel, where no cell may
-# stand, on about 130 um of minimum-width M3 or M5 from the centre channel to a band (34 pins up to
-# 451.5 ps at SS), and a south-band clock leaf runs 89 um along one row (66.0 ps at TT).
-proc eco_wide_nets {corner clock_slew} {
-  set block [ord::get_db_block]
-  set nets [dict create]
+# The signal nets with a pin over its slew limit at the corner after the swaps, and the clock pins
+# of registers over clock_slew (ps) there with their nets. On the top of 603d74d both were
+# wire-dominated, behind drivers of BUFx12f and over that switch in about 10 ps: the signal nets
+# cross a vertical channel, where no cell may stand, on about 130 um of minimum-width M3 or M5
+# from the centre channel to a band (34 pins up to 451.5 ps at SS), and a south-band clock leaf
+# runs 89 um along one row on M2 (3 pins up to 65.8 ps at TT).
+proc eco_slew_nets {corner clock_slew} {
+  set signal_nets [dict create]
   with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner]
   foreach line [split $text "\n"] {
     if {![string match *VIOLATED* $line]} {
@@ -63,18 +63,58 @@ proc eco_wide_nets {corner clock_slew} {
       error "eco: slew violator $name is not one pin"
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict set nets [$net getName] [list $net eco_wide]
+    dict set signal_nets [$net getName] $net
   }
+  set clock_pins [dict create]
   foreach pin [get_pins -of_objects [get_nets -of_objects [all_registers -clock_pins]] -filter "direction == input"] {
     if {[get_property $pin slew_max] > $clock_slew} {
       set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      dict set nets [$net getName] [list $net eco_wide_clock]
+      dict lappend clock_pins [$net getName] [sta::sta_to_db_pin $pin]
     }
   }
-  return [dict values $nets]
+  return [list [dict values $signal_nets] $clock_pins]
 }
 
-# Without delay buffers (ECO_HOLD_BUFFERS = 0) and wide wires (ECO_WIDE_WIRES = 0) the round changes
+# The long vertical guides (M3 and M5, at least min_length um) of a net are moved to M7 with a via
+# stack at each end; the rest of the route stays as the global router left it.
+proc eco_promote_guides {net min_length} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set top [$tech findLayer M7]
+  set moved 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {[$layer getName] ni {M3 M5} || [$guide getViaLayer] ne $layer} {
+      continue
+    }
+    set box [$guide getBox]
+    set width [$box dx]
+    if {[$box dy] < $min_length * $dbu || [$box dy] <= $width} {
+      continue
+    }
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    foreach y [list [$box yMin] [expr {[$box yMax] - $width}]] {
+      set end [odb::Rect]
+      $end init $x0 $y $x1 [expr {$y + $width}]
+      odb::dbGuide_create $net $layer $layer $end 0
+      for {set level [$layer getRoutingLevel]} {$level < [$top getRoutingLevel]} {incr level} {
+        set lower [$tech findRoutingLayer $level]
+        set upper [$tech findRoutingLayer [expr {$level + 1}]]
+        odb::dbGuide_create $net $lower $upper $end 0
+        odb::dbGuide_create $net $upper $upper $end 0
+      }
+    }
+    set long [odb::Rect]
+    $long init $x0 [$box yMin] $x1 [$box yMax]
+    odb::dbGuide_create $net $top $top $long 0
+    odb::dbGuide_destroy $guide
+    incr moved
+  }
+  return $moved
+}
+
+# Without delay buffers (ECO_HOLD_BUFFERS = 0) and slew repair (ECO_WIDE_WIRES = 0) the round changes
 # no placement and no wire, and the routed database is written as it stands after the swaps.
 set changed_cells {}
 set unrouted 0
@@ -111,22 +151,24 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 
-  # Wide wires for the slew that the swaps leave, where a driver sees mostly wire: three times the
-  # width on M4 to M7 (the clock trunk's width there, which routes clean) and five times on M3 (the
-  # first wide width in the width table of M2 and M3), at the minimum spacing. M2 carries the
-  # cells' pin access in the rows and stays at its minimum width on signal nets; a clock net gets
-  # the wide M2 too, since the south-band leaf runs along its row on M2. The rule is set before
-  # the incremental session starts, so that the global router reads it with the net.
+  # The slew that the swaps leave, where a driver sees mostly wire. A signal net is routed again,
+  # its long vertical runs on M7 at three times the minimum width (the clock trunk's width there,
+  # which routes clean); M7 is free over the channels and partitions. A clock leaf's pins over the
+  # limit get a buffer of the leaf driver's cell at their centre, so no wire of a row is widened.
+  # The global router keeps such a net's layers (a dry run of the round at 603d74d gave the same
+  # guides with the rule as without it), so its long vertical guides are moved to M7 after the
+  # session (eco_promote_guides). A first form, with five times the width on M3 and M2 where the
+  # global router had left them, stood at 6,121 violations after the first pass of detailed routing
+  # and 4,698 at a fifth of the second, and was stopped.
+  set clock_splits {}
   if {$::env(ECO_WIDE_WIRES)} {
-    create_ndr -name eco_wide -width {M1:M2 *1 M3 *5 M4:M7 *3 M8:Pad *1}
-    create_ndr -name eco_wide_clock -width {M1 *1 M2:M3 *5 M4:M7 *3 M8:Pad *1}
-    foreach item [eco_wide_nets ss $::env(ECO_CLOCK_SLEW)] {
-      lassign $item net rule
-      $net setNonDefaultRule [$block findNonDefaultRule $rule]
-      lappend wide_nets $net
-      puts "eco: [$net getName] to be routed again with rule $rule"
+    lassign [eco_slew_nets ss $::env(ECO_CLOCK_SLEW)] wide_nets clock_pins
+    create_ndr -name eco_wide -width {M1:M3 *1 M4:M7 *3 M8:Pad *1}
+    set wide_rule [$block findNonDefaultRule eco_wide]
+    foreach net $wide_nets {
+      $net setNonDefaultRule $wide_rule
     }
-    puts "eco: [llength $wide_nets] nets to route again on wide wires"
+    puts "eco: [llength $wide_nets] signal nets to route again on M7: [lsort [lmap net $wide_nets {$net getName}]]"
   }
 
   # The incremental session starts from the routed database's own guides and wires: a full
@@ -139,11 +181,35 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
   # first load is taken off the net and put back
   foreach net $wide_nets {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      if {[$iterm isInputSignal]} {
         $iterm disconnect
         $iterm connect $net
         break
       }
+    }
+  }
+  if {$::env(ECO_WIDE_WIRES)} {
+    dict for {name pins} $clock_pins {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      set master [[$driver getInst] getMaster]
+      set x 0
+      set y 0
+      set loads {}
+      foreach iterm $pins {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        # the database's names carry the escapes that the timer's patterns need
+        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+      set buffer [insert_buffer -net [get_nets $name] -load_pins $loads \
+        -buffer_cell [lindex [get_lib_cells */[$master getName]] 0] -location $location -buffer_name eco_clock_split_[llength $clock_splits]]
+      lappend clock_splits $name
+      puts "eco: clock net $name: [llength $pins] pins behind a new [$master getName] at $location"
     }
   }
 
@@ -228,6 +294,13 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
   if {[llength $unguided] > 0} {
     error "eco: [llength $unguided] nets without wires have no global route: [lrange $unguided 0 9]"
   }
+  set promoted 0
+  foreach net $wide_nets {
+    incr promoted [eco_promote_guides $net $::env(ECO_PROMOTE_LENGTH)]
+  }
+  if {[llength $wide_nets] > 0} {
+    puts "eco: $promoted long vertical guides of [llength $wide_nets] signal nets moved to M7"
+  }
   puts "eco: [llength $changed_cells] cells new or resized, $removed removed, $unrouted nets to route"
 
   set_thread_count $::env(ROUTE_THREADS)
@@ -262,7 +335,7 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
   close $channel
   puts "eco detailed route violations: $violations after $route_runs runs"
 } else {
-  puts "eco: no delay buffers, no wide wires, no routing"
+  puts "eco: no delay buffers, no slew repair, no routing"
 }
 write_db $result_dir/eco.odb
 
@@ -277,7 +350,7 @@ set slew_pins_left [sta::max_slew_violation_count]
 puts "eco end: $slew_pins_left pins over their slew limit"
 foreach net $wide_nets {
   set worst 0
-  foreach pin [get_pins -of_objects [get_nets [string map {"\[" "\\\[" "\]" "\\\]"} [$net getName]]] -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   puts [format "eco end: wide net %s, worst load slew %.1f ps" [$net getName] $worst]
@@ -293,5 +366,6 @@ puts $channel "eco_threshold_swaps_hold $hold_swaps"
 puts $channel "eco_threshold_swaps_clock_hold $clock_hold_swaps"
 puts $channel "eco_nets_rerouted $unrouted"
 puts $channel "eco_wide_nets [llength $wide_nets]"
+puts $channel "eco_clock_splits [llength $clock_splits]"
 puts $channel "eco_slew_pins_left $slew_pins_left"
 close $channel
