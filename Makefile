@@ -53,7 +53,7 @@ ECO_CLOCK_HOLD_SETUP_MARGIN ?= 10
 ECO_HOLD_BUFFERS ?= 1
 # 1: the ECO round repairs the slew left at SS after its swaps (flow/scripts/eco.tcl): the signal
 # nets over their limit are routed again with their vertical runs of ECO_PROMOTE_LENGTH um or more
-# on wide M7, and the register clock pins over ECO_CLOCK_SLEW ps get a buffer of their own
+# on M7, and the register clock pins over ECO_CLOCK_SLEW ps get a buffer of their own
 ECO_WIDE_WIRES ?= 0
 ECO_CLOCK_SLEW ?= 60
 ECO_PROMOTE_LENGTH ?= 20

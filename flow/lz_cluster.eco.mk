@@ -21,7 +21,7 @@ ECO_HOLD_BUFFERS = 1
 # 451.5 ps), on nets that cross a vertical channel on about 130 um of minimum-width M3 or M5, and 3
 # clock pins read over 60 ps at TT (up to 65.8 ps) at the far end of a south-band leaf that runs 89
 # um along one row on M2; their drivers switch in about 10 ps, so no swap or stronger driver mends
-# them, and no cell may stand in the channels. The signal nets' long vertical runs go to wide M7 and
+# them, and no cell may stand in the channels. The signal nets' long vertical runs go to M7 and
 # the far clock pins get a buffer of their own.
 ECO_WIDE_WIRES = 1
 # The clock pins are read at SS in the round, the limit is at TT: the centre channel's tap net read

@@ -151,23 +151,18 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 
-  # The slew that the swaps leave, where a driver sees mostly wire. A signal net is routed again,
-  # its long vertical runs on M7 at three times the minimum width (the clock trunk's width there,
-  # which routes clean); M7 is free over the channels and partitions. A clock leaf's pins over the
-  # limit get a buffer of the leaf driver's cell at their centre, so no wire of a row is widened.
-  # The global router keeps such a net's layers (a dry run of the round at 603d74d gave the same
-  # guides with the rule as without it), so its long vertical guides are moved to M7 after the
-  # session (eco_promote_guides). A first form, with five times the width on M3 and M2 where the
-  # global router had left them, stood at 6,121 violations after the first pass of detailed routing
-  # and 4,698 at a fifth of the second, and was stopped.
+  # The slew that the swaps leave, where a driver sees mostly wire. A signal net is routed again
+  # with its long vertical runs moved to M7, which is free over the channels and the partitions and
+  # has 12.5 ohm/um against 31.3 on M3 and 19.0 on M5 (flow/tech/rc.tcl). The global router keeps
+  # such a net's layers when it routes the net again, so its long vertical guides are moved after
+  # the session (eco_promote_guides). A clock leaf's pins over the limit get a buffer of the leaf
+  # driver's cell at their centre, so no wire of a row is widened. Two first forms on the top of
+  # 603d74d were stopped in the second pass of detailed routing: five times the width on M2 and M3
+  # where the router had left them (6,121 violations after the first pass), and three times the
+  # width on the runs moved to M7 and their via stacks (3,719).
   set clock_splits {}
   if {$::env(ECO_WIDE_WIRES)} {
     lassign [eco_slew_nets ss $::env(ECO_CLOCK_SLEW)] wide_nets clock_pins
-    create_ndr -name eco_wide -width {M1:M3 *1 M4:M7 *3 M8:Pad *1}
-    set wide_rule [$block findNonDefaultRule eco_wide]
-    foreach net $wide_nets {
-      $net setNonDefaultRule $wide_rule
-    }
     puts "eco: [llength $wide_nets] signal nets to route again on M7: [lsort [lmap net $wide_nets {$net getName}]]"
   }
 
