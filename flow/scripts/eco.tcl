@@ -114,6 +114,47 @@ proc eco_promote_guides {net min_length} {
   return $moved
 }
 
+# The end of a net's longest vertical guide (M3 or M5, at least min_length um) that is nearer to
+# the loads more than reach um away from that end, and those loads, or nothing
+proc eco_far_loads {net min_length reach} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set run {}
+  set run_length 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {[$layer getName] ni {M3 M5} || [$guide getViaLayer] ne $layer} {
+      continue
+    }
+    set box [$guide getBox]
+    if {[$box dy] >= $min_length * $dbu && [$box dy] > $run_length} {
+      set run_length [$box dy]
+      set run [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  if {$run eq ""} {
+    return {}
+  }
+  lassign $run x y0 y1
+  set far [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+    set end [expr {abs($ly - $y0) < abs($ly - $y1) ? $y0 : $y1}]
+    if {abs($lx - $x) + abs($ly - $end) > $reach * $dbu} {
+      dict lappend far $end $iterm
+    }
+  }
+  if {[dict size $far] != 1} {
+    return {}
+  }
+  set end [lindex [dict keys $far] 0]
+  return [list [expr {double($x) / $dbu}] [expr {double($end) / $dbu}] [dict get $far $end]]
+}
+
 # Without delay buffers (ECO_HOLD_BUFFERS = 0) and slew repair (ECO_WIDE_WIRES = 0) the round changes
 # no placement and no wire, and the routed database is written as it stands after the swaps.
 set changed_cells {}
@@ -164,6 +205,26 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
   if {$::env(ECO_WIDE_WIRES)} {
     lassign [eco_slew_nets ss $::env(ECO_CLOCK_SLEW)] wide_nets clock_pins
     puts "eco: [llength $wide_nets] signal nets to route again on M7: [lsort [lmap net $wide_nets {$net getName}]]"
+    # On a net over ECO_SLEW_SPLIT ps, the loads that lie far along a band from the end of the run
+    # that goes to M7 see the band's minimum-width wire after it; they get a buffer of the driver's
+    # cell at that end. On the top of 603d74d with the runs on M7 alone, every net that had read
+    # up to 384 ps came under 260 ps, and the two over 400 ps, whose loads lie 55 to 60 um along
+    # the north band from the end of their run, read 303.1 ps (net30609, from 451.5) and 370.7 ps
+    # (net30637, from 411.8).
+    set far_loads {}
+    foreach net $wide_nets {
+      set worst 0
+      foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $::env(ECO_SLEW_SPLIT)} {
+        continue
+      }
+      set far [eco_far_loads $net $::env(ECO_PROMOTE_LENGTH) $::env(ECO_SLEW_REACH)]
+      if {$far ne ""} {
+        lappend far_loads $net $far
+      }
+    }
   }
 
   # The incremental session starts from the routed database's own guides and wires: a full
@@ -183,7 +244,17 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
       }
     }
   }
+  set slew_splits {}
   if {$::env(ECO_WIDE_WIRES)} {
+    foreach {net far} $far_loads {
+      lassign $far x y iterms
+      set master [[[$net getFirstOutput] getInst] getMaster]
+      set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell [lindex [get_lib_cells */[$master getName]] 0] \
+        -location [list $x $y] -buffer_name eco_slew_split_[llength $slew_splits]
+      lappend slew_splits [$net getName]
+      puts "eco: net [$net getName]: [llength $iterms] loads behind a new [$master getName] at ($x, $y)"
+    }
     dict for {name pins} $clock_pins {
       set net [$block findNet $name]
       set driver [$net getFirstOutput]
@@ -362,5 +433,6 @@ puts $channel "eco_threshold_swaps_clock_hold $clock_hold_swaps"
 puts $channel "eco_nets_rerouted $unrouted"
 puts $channel "eco_wide_nets [llength $wide_nets]"
 puts $channel "eco_clock_splits [llength $clock_splits]"
+puts $channel "eco_slew_splits [llength $slew_splits]"
 puts $channel "eco_slew_pins_left $slew_pins_left"
 close $channel
