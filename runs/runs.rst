@@ -558,6 +558,46 @@ Area is standard cells, taps and macros over the core.
      - 0 (routing and DRC pass)
      - 40,586
      - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d, ECO of 9672ad1)
+     - ECO round with slew repair, runs on M7 (extracted by the stage)
+     - +24.6
+     - 0
+     - +2.3
+     - 0
+     - 0 routing (5 buffers, 30 nets moved to M7, 40 nets routed)
+     - 40,587
+     - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d, ECO of 9672ad1)
+     - final, sign-off run at 9672ad1 (SIGNOFF FAIL: one M4 spacing)
+     - +25.2
+     - 0
+     - +3.1
+     - 0
+     - 1 (sign-off routing check)
+     - 40,587
+     - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d, ECO of 82cae6c)
+     - ECO round with slew repair and far-load buffers (extracted by the stage)
+     - +24.5
+     - 0
+     - +2.3
+     - 0
+     - 0 routing (7 buffers, 30 nets moved to M7, 42 nets routed)
+     - 40,589
+     - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d, ECO of 82cae6c)
+     - final, sign-off run at 82cae6c (recorded)
+     - +25.1
+     - 0
+     - +3.0
+     - 0
+     - 0 (routing and DRC pass)
+     - 40,589
+     - 136,441 (70)
 
 Records:
 
@@ -604,3 +644,6 @@ Records:
 * lz_cluster_signoff.rst: ``make signoff`` run to its end on a clean clone of f3559f8, both levels
   repeating their earlier builds byte for byte, the partition's SIGNOFF PASS, the top's SIGNOFF
   OPEN, the throughput goal and every own check.
+* lz_cluster_eco5.rst: the ECO round's slew repair on the routed top of 603d74d in four forms,
+  the long vertical wires moved to M7 and the far loads and clock pins behind buffers, and the
+  sign-off runs of the third and fourth forms.
