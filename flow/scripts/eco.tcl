@@ -19,6 +19,36 @@ foreach corner $::env(CORNERS) {
 }
 puts "eco start: setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
 
+# A partition input whose timing view gives a setup constraint that flat timing reads as longer
+# gets the flat figure at SS for the round (ECO_PIN_SETUP: from-pin pattern, to-pin pattern, ps),
+# so that the setup swaps speed the top's paths into it. The partition's reset input passes two of
+# its own hold cells (rst_n has no minimum input delay in its SDC) whose delay the view's scalar
+# constraint (117.2 ps) leaves out: flat timing at SS on the top of 82cae6c read the reset into
+# engine_7 at -40.3 ps where the view gave it about +39 ps, an effective setup of 196.8 ps.
+if {[llength $::env(ECO_PIN_SETUP)] % 3 != 0} {
+  error "eco: ECO_PIN_SETUP takes triples of from pins, to pins and ps: $::env(ECO_PIN_SETUP)"
+}
+foreach {from to value} $::env(ECO_PIN_SETUP) {
+  set from_pins [get_pins $from]
+  set to_pins [get_pins $to]
+  if {[llength $from_pins] == 0 || [llength $to_pins] == 0} {
+    error "eco: ECO_PIN_SETUP $from $to matches no pins"
+  }
+  # each pin pairs with the from pin of its own cell
+  set from_of [dict create]
+  foreach pin $from_pins {
+    dict set from_of [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  foreach pin $to_pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $from_of $cell]} {
+      error "eco: ECO_PIN_SETUP: [get_full_name $pin] has no pin of $from on its cell"
+    }
+    set_assigned_check -setup -corner ss -from [dict get $from_of $cell] -to $pin $value
+  }
+  puts "eco: setup from $from to $to ([llength $to_pins] pins) taken as $value ps at SS"
+}
+
 # setup, then slew over the limit at SS, then hold by slower flavours where setup allows; what
 # they leave of hold, by faster flavours on the capture clock below the trunk and H-tree and on the
 # capturing register, and then by slower data cells again
@@ -49,8 +79,11 @@ puts "eco threshold swaps: setup [format %.1f [sta::worst_slack -max -corner ss]
 # wire-dominated, behind drivers of BUFx12f and over that switch in about 10 ps: the signal nets
 # cross a vertical channel, where no cell may stand, on about 130 um of minimum-width M3 or M5
 # from the centre channel to a band (34 pins up to 451.5 ps at SS), and a south-band clock leaf
-# runs 89 um along one row on M2 (3 pins up to 65.8 ps at TT).
-proc eco_slew_nets {corner clock_slew} {
+# runs 89 um along one row on M2 (3 pins up to 65.8 ps at TT). With a target (ps) under the limit,
+# the nets with a load over the target are taken too where they have such a long vertical run: at
+# 82cae6c, whose round took only the nets over the limit, the neighbours routed again raised
+# net30577, which read 308.6 ps at SS before the round, to 328.4 ps at sign-off.
+proc eco_slew_nets {corner target min_length clock_slew} {
   set signal_nets [dict create]
   with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner]
   foreach line [split $text "\n"] {
@@ -64,6 +97,26 @@ proc eco_slew_nets {corner clock_slew} {
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     dict set signal_nets [$net getName] $net
+  }
+  if {$target > 0} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+      if {[get_property $pin slew_max] <= $target || [llength [get_property $pin clocks]] > 0} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $signal_nets [$net getName]]} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getName] in {M3 M5} && [$guide getViaLayer] eq [$guide getLayer]
+            && [$box dy] >= $min_length * $dbu && [$box dy] > [$box dx]} {
+          dict set signal_nets [$net getName] $net
+          break
+        }
+      }
+    }
   }
   set clock_pins [dict create]
   foreach pin [get_pins -of_objects [get_nets -of_objects [all_registers -clock_pins]] -filter "direction == input"] {
@@ -203,7 +256,7 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
   # width on the runs moved to M7 and their via stacks (3,719).
   set clock_splits {}
   if {$::env(ECO_WIDE_WIRES)} {
-    lassign [eco_slew_nets ss $::env(ECO_CLOCK_SLEW)] wide_nets clock_pins
+    lassign [eco_slew_nets ss $::env(ECO_SLEW_TARGET) $::env(ECO_PROMOTE_LENGTH) $::env(ECO_CLOCK_SLEW)] wide_nets clock_pins
     puts "eco: [llength $wide_nets] signal nets to route again on M7: [lsort [lmap net $wide_nets {$net getName}]]"
     # On a net over ECO_SLEW_SPLIT ps, the loads that lie far along a band from the end of the run
     # that goes to M7 see the band's minimum-width wire after it; they get a buffer of the driver's
@@ -217,6 +270,7 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
       foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
+      puts [format "eco: wide net %s, worst load slew %.1f ps" [$net getName] $worst]
       if {$worst <= $::env(ECO_SLEW_SPLIT)} {
         continue
       }
@@ -255,27 +309,48 @@ if {$::env(ECO_HOLD_BUFFERS) || $::env(ECO_WIDE_WIRES)} {
       lappend slew_splits [$net getName]
       puts "eco: net [$net getName]: [llength $iterms] loads behind a new [$master getName] at ($x, $y)"
     }
+    # Every pin of the leaf farther from its driver than half the distance to its farthest pin over
+    # the limit goes behind the buffer, which stands at the nearest of them. At 82cae6c the buffer
+    # took only the three pins over the limit and stood at their centre, 76 um from the driver: the
+    # pin left between them (arbiter.engine_credit[6]/CLK, 51 um out, 58.2 ps at SS before) then
+    # lay on the long wire to the buffer's input and read 72.4 ps at TT at sign-off.
+    proc eco_center {iterm} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
     dict for {name pins} $clock_pins {
       set net [$block findNet $name]
       set driver [$net getFirstOutput]
       set master [[$driver getInst] getMaster]
-      set x 0
-      set y 0
-      set loads {}
+      lassign [eco_center $driver] x0 y0
+      set far 0
       foreach iterm $pins {
-        set inst [$iterm getInst]
-        set box [$inst getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        lassign [eco_center $iterm] x y
+        set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+      }
+      set loads {}
+      set nearest {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        lassign [eco_center $iterm] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {2 * $distance <= $far} {
+          continue
+        }
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $x $y]
+        }
         # the database's names carry the escapes that the timer's patterns need
-        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
       set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+      set location [list [expr {double([lindex $nearest 1]) / $dbu}] [expr {double([lindex $nearest 2]) / $dbu}]]
       set buffer [insert_buffer -net [get_nets $name] -load_pins $loads \
         -buffer_cell [lindex [get_lib_cells */[$master getName]] 0] -location $location -buffer_name eco_clock_split_[llength $clock_splits]]
       lappend clock_splits $name
-      puts "eco: clock net $name: [llength $pins] pins behind a new [$master getName] at $location"
+      puts "eco: clock net $name: [llength $loads] pins ([llength $pins] over [format %.1f $::env(ECO_CLOCK_SLEW)] ps) behind a new [$master getName] at $location"
     }
   }
 
