@@ -102,6 +102,8 @@ What is left
   61.2 ps at SS, read 72.4 ps at TT in sign-off, and the buffer's own input 85.1 ps at TT in a
   scratch reading of the round's extraction. Splitting the leaf nearer its middle, with a smaller
   buffer, or holding the rerouted leaf off the lanes, was not tried.
+* The fifth form of the round (runs/lz_cluster_eco6.rst) takes both: nets near the limit, and the
+  leaf split at its middle.
 
 Own checks
 ----------

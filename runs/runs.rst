@@ -598,6 +598,26 @@ Area is standard cells, taps and macros over the core.
      - 0 (routing and DRC pass)
      - 40,589
      - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d, ECO of d0c9c7d)
+     - ECO round, fifth form: slew target, clock leaf split at its middle, reset setup from flat timing (extracted by the stage)
+     - +23.3
+     - 0
+     - +4.3
+     - 0
+     - 0 routing (7 buffers, 84 nets moved to M7, 96 nets routed)
+     - 40,589
+     - 136,441 (70)
+   * - lz_cluster
+     - 811f053 (flow of 603d74d, ECO of d0c9c7d)
+     - final, sign-off run at d0c9c7d (recorded, SIGNOFF PASS)
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0 (routing and DRC pass)
+     - 40,589
+     - 136,441 (70)
 
 Records:
 
@@ -647,3 +667,6 @@ Records:
 * lz_cluster_eco5.rst: the ECO round's slew repair on the routed top of 603d74d in four forms,
   the long vertical wires moved to M7 and the far loads and clock pins behind buffers, and the
   sign-off runs of the third and fourth forms.
+* lz_cluster_eco6.rst: the ECO round's fifth form on the routed top of 603d74d (nets near the slew
+  limit moved to M7 too, the clock leaf split at its middle, the reset paths into the partitions
+  sped by their flat setup), its sign-off run (SIGNOFF PASS) and own checks.

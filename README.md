@@ -11,11 +11,13 @@ table, nine-cycle lookup chain, token packer and a 4 KB output buffer) and is ha
 placed eight times. The top `lz_cluster` holds twelve staging banks, the slot allocator, the
 priming arbiter with its two read lanes, the output merge, the APB slave and the resets.
 
-![routed lz_cluster](runs/lz_cluster_route7.png)
+![routed lz_cluster](runs/lz_cluster_eco6.png)
 
-The routed top at 603d74d (RTL of 811f053): twelve staging banks in the west band, the eight `lz_engine` copies in two rows (north
-R0, south MX), the lanes and return buses in the north and south bands, and the wires that cross
-the engines on M7 (runs/lz_cluster_route7.rst; the routed top of 16f3458 is in
+The signed-off top of d0c9c7d, the routed top of 603d74d (RTL of 811f053) after the ECO round:
+twelve staging banks in the west band, the eight `lz_engine` copies in two rows (north R0, south
+MX), the lanes and return buses in the north and south bands, and the wires that cross the engines
+on M7 (runs/lz_cluster_eco6.rst; the routed top of 603d74d before the round is in
+runs/lz_cluster_route7.png, runs/lz_cluster_route7.rst; the routed top of 16f3458 is in
 runs/lz_cluster_route6.png, that of 51499a2 in
 runs/lz_cluster_route5.png, that of 65861ce in runs/lz_cluster_route3.png, that of 9d259f1 in
 runs/lz_cluster_route.png, the tree stage in runs/lz_cluster_cts.png, the placement at de0d21e in
@@ -23,19 +25,32 @@ runs/lz_cluster_place.png). The routed partition is in runs/lz_engine_route.png.
 
 ## Status
 
-**Not signed off.** The partition passes its own sign-off. The top's recorded sign-off run is of
-82cae6c: the routed top of 603d74d (runs/lz_cluster_route7.rst) with the ECO round, which now
-routes the delay buffers that hold needs (runs/lz_cluster_eco4.rst) and repairs the slew that its
-threshold swaps leave, by moving long vertical wires to M7 and putting far loads and far clock
-pins behind buffers (runs/lz_cluster_eco5.rst). It gives SIGNOFF OPEN with 28 checks passing:
-setup +25.1 ps at SS and hold +3.0 ps at FF pass, routing and DRC pass, the static drop passes on both
-rails (1.82% VDD, 2.34% VSS), and clock slew over 60 ps at TT on 1 pin (72.4 ps, 3 pins up to 65.8 ps at a0ec072)
-and signal slew over 320 ps at SS on 1 pin (328.4 ps, 34 pins up to 451.5 ps at a0ec072) stay open
-in signoff/pending. `make signoff` ran to its end for the first time on a clean clone of f3559f8
+**Both levels pass sign-off; `make signoff` has not been run at the commit that closed the top.**
+The partition passes its own sign-off. The top's recorded sign-off run is of d0c9c7d: the routed
+top of 603d74d (runs/lz_cluster_route7.rst) with the ECO round in its fifth form
+(runs/lz_cluster_eco6.rst), which routes the delay buffers that hold needs, moves the long
+vertical wires of nets over 280 ps to M7, puts far loads and the far half of one clock leaf behind
+buffers, and speeds the reset paths into the partitions by their flat setup. It gives SIGNOFF PASS
+with 30 checks passing: setup +23.9 ps at SS, hold +4.4 ps at FF, signal slew 317.1 ps at worst
+(limit 320), clock slew 56.1 ps at worst (limit 60), routing, DRC and LVS clean, and the static
+drop 1.82% on VDD and 2.34% on VSS. Of the own checks, RC correlation at the top and the tree and
+route stage margins still miss, in signoff/pending. `make signoff` ran to its end for the first time on a clean clone of f3559f8
 (runs/lz_cluster_signoff.rst), in 4.7 hours: the partition gave SIGNOFF PASS, and the top, built
 exactly as at 603d74d with the round still without delay buffers, SIGNOFF OPEN with 28 checks
 passing (open on hold, clocks and electrical); the throughput goal read 6.439 bytes a cycle.
 
+- `lz_cluster` at d0c9c7d (the ECO round's fifth form on the routed top of 603d74d), `make
+  LEVEL=lz_cluster THREADS=8 VIEW_SOURCE=final finish gds` in a copy of the build folder of
+  a0ec072, and `signoff run signoff/lz_cluster.toml -j 10 --record`: SIGNOFF PASS, 30 checks
+  passing; setup +23.9 ps, hold +4.4 ps, worst signal slew 317.1 ps at SS and clock slew 56.1 ps
+  at TT. The round took the 84 nets with a load over 280 ps (30 over the limit) to M7, put the
+  four far pins of the south leaf behind a buffer 51 um from its driver, and gave each engine's
+  `rst_n` a setup of 200 ps at SS for its threshold swaps; it routed clean in seven passes
+  (1,154 violations after the first) and its extraction read +23.3 / +4.3 ps. Own checks on it:
+  scan shift, four-state reset, partitions, cell use (SLVT 2.4%), flat insertion (539.9 ps at
+  SS), flat skew (73.1, 82.0, 87.6 ps) and flat timing now pass at both corners (SS setup +6.8 ps,
+  the reset into `engine_7` +33.1 ps from -40.3; FF hold +4.4 ps); RC correlation (C -5.3%,
+  56.4%) and the tree (34.9 ps) and route (-162.0 ps) margins fail.
 - `lz_cluster` at 82cae6c (ECO round with its slew repair on the routed top of 603d74d), `make
   LEVEL=lz_cluster THREADS=8 VIEW_SOURCE=final finish gds` in a copy of the build folder of
   a0ec072, and `signoff run signoff/lz_cluster.toml -j 10 --record`: sign-off setup +25.1 ps, hold
@@ -182,7 +197,7 @@ Known weaknesses, each found by reading reports or code and not yet worked:
 - The ECO round's detailed routing works over the whole die, about 25 minutes a pass, even for a few delay buffers. With 18 of them it stalled at 54 violations (M2 spacing between untouched clock nets and the rails, e138cd0), as its resizing form had at 2,463 (7a1fb47); with 4 at 2214c49 it ended clean after seven passes (66 minutes, 24.7 GB). The cause of the first pass's violations away from the new cells was not found. Hold passed by faster flavours on the capture clock at 6f13099 and 16f3458, by 0.5 ps at FF, a thin margin; those swaps make whole branches earlier (the north band's `north_0` branch from its root buffer). At 603d74d the same path, `lane_a_target[0]` on the `west_edge_1` branch to `north.lane_a_valid[0]` on `north_0` (about 100 ps of skew at FF over 73 ps of data path at RVT), read -43.5 ps in the route stage's extraction, and the swaps left -24.6 ps. The round's delay buffers took it to +4.3 ps at a0ec072. The branches are balanced at SS, one by delay cells and the other mostly by wire, so they part by about 100 ps at FF; balancing them at FF too would spare the hold cells.
 - Flat timing read setup 172 ps worse across the partition boundary than sign-off on the partition's views at 6f13099 (-151.3 against +21.0 ps): the net to three engines' `drain_addr[6]` reached the hold cell behind the pin with a 912 ps transition, which the views, with no slew limit on their inputs, hid from the top's repair and from sign-off (317 partition inputs over 320 ps at SS). The views carry the library's limit since 62e6580, and on the top rebuilt on them flat timing reads +8.4 ps across the boundary against +21.2 ps in sign-off. Their input constraints stay scalars read at an ideal transition, so a transition under the limit still costs time that only the flat check sees. The flat check's port budgets reference the register nearest the mean clock arrival of the flat design, the partitions' registers included, where sign-off takes the top's own: at 16f3458 that put `m_axis_tready`'s budget on a pin 27 ps later (551.2 against 524.3 ps at SS), and read -0.3 ps on a path that sign-off passes by 26.6 ps.
 - The route stage's balance can only take delay buffers away from a late branch.
-- Clock slew at 82cae6c is over 60 ps on 1 pin at TT (72.4 ps, `arbiter.engine_credit[6]`): the ECO round put the south leaf's three far pins behind a buffer, and its global router routed the rest of the leaf again on M4 among the band's lanes, where it had run on M2, so the pin left on the leaf got slower (61.2 ps at SS before). The tree stage does not bound a leaf's wire length. Signal slew is over 320 ps on 1 pin at SS (328.4 ps): a net that read 308.6 ps before the round, whose wire the round left as it was, got slower as its neighbours were routed again; the round chooses only nets already over the limit, with no margin. The first two forms of the round's slew repair, with wide wires, left detailed routing at thousands of violations; how the wide wires conflicted was not read. At 9672ad1 sign-off's routing check found one M4 spacing between a rerouted net and the clock trunk's wide wire, where detailed routing had reported none; the next round, at 82cae6c, routed clean in sign-off, but the cause was not found.
+- The top's slews pass with little room at d0c9c7d: signal slew 317.1 ps at SS on `engine_3/lane_a_data[20]` (limit 320) and clock slew 56.1 ps at TT (limit 60). The ECO round mends slew only where a net's long run is vertical on M3 or M5, by moving it to M7; of the 84 nets that it took, five that read 280 to 307 ps before it barely moved, since their slew lies outside that run. The tree stage does not bound a leaf's wire length, and the round splits a leaf after the fact (at 82cae6c a split at the far pins' centre left the pin between them at 72.4 ps). The first two forms of the round's slew repair, with wide wires, left detailed routing at thousands of violations; how the wide wires conflicted was not read. At 9672ad1 sign-off's routing check found one M4 spacing between a rerouted net and the clock trunk's wide wire, where detailed routing had reported none; the next round, at 82cae6c, routed clean in sign-off, but the cause was not found.
 - The route stage's hold repair ends met in its own estimate and misses once the global routes
   are closed and read afresh: +15.0 ps against -47.0 ps at FF at 51499a2 (+10.8 against -57.6
   at d840085). Since d72dbd0 a round of repair on the closed routes follows, which took 51499a2
@@ -199,7 +214,9 @@ Known weaknesses, each found by reading reports or code and not yet worked:
 - The top's static drop passes with little room: 2.34% on VSS against 2.4% at 603d74d (16.4 mV, engine_0), since the solver draws each partition's current from one M7 strap.
 - `make signoff` has run to its end once, on a clean clone of f3559f8 (4.7 hours at eight
   threads, with the partition's route stage 20 minutes and the top's 2.7 hours); it has not been
-  run at the later commits, whose ECO round adds about an hour of detailed routing. Its own checks
+  run at the later commits, whose ECO round adds about an hour of detailed routing; the top's
+  SIGNOFF PASS of d0c9c7d comes from the build folder of a0ec072 with only the ECO, finish and
+  GDS stages run again. Its own checks
   ended with exit status 2 on the misses listed in signoff/pending.
 - The core reset synchronizer and stretcher stand in the centre channel rather than the west band,
   so that the stretcher's combinational next state reaches the ingress and the egress in one
@@ -220,7 +237,7 @@ Known weaknesses, each found by reading reports or code and not yet worked:
   engine's first lookup by a cycle a block (27,810 workload cycles against 27,809), which the
   cluster ports do not fix; a check of `fetch_credit` in the engine bench could catch it and was
   not written. The cluster bench now has 12 runs, the most that sign-off takes.
-- The engine's `rst_n` input path carries two hold delay cells (HB4xp67, about 220 ps at SS) on its way to the hash table's reset, since the partition's SDC gives `rst_n` a minimum input delay of 0. In the flat top they and 450 ps of top repeaters from `south.reset` miss setup by 39.5 ps at SS, which sign-off does not see: the partition's view carries a scalar constraint on `rst_n` (117.2 ps fall), with no input slew and no OCV on the partition's own cells. A minimum input delay taken from the top would remove the cells; it changes the partition's constraints and was not tried.
+- The engine's `rst_n` input path carries two hold delay cells (HB4xp67, about 275 ps at SS together) on its way to the hash table's reset, since the partition's SDC gives `rst_n` a minimum input delay of 0. The partition's view carries a scalar constraint on `rst_n` (117.2 ps fall), with no input slew and no OCV on the partition's own cells, where flat timing reads an effective 196.8 ps; so sign-off passed the flat miss of 82cae6c (-40.3 ps at SS into `engine_7`). Since d0c9c7d the ECO round takes 200 ps for that check (`ECO_PIN_SETUP`, a figure from that one flat run, set by hand), and its setup swaps bring the flat path to +33.1 ps. A minimum input delay taken from the top would remove the cells; it changes the partition's constraints and needs both levels built again, and was not tried.
 - `test_mode` and `scan_en` high are never simulated in the functional bench runs; shift is covered only by the scan shift check.
 - CI's early run of the top reads no engine Liberty, so paths into and out of the engines are judged only at placement.
 - The stage margin check reads the sign-off report, so it cannot be a fault row of the sign-off run that writes that report; it was seen failing on a bad input by hand only.
@@ -232,21 +249,21 @@ Figures below come from the commits named with them.
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
 | Core clock, partition | 943 ps at SS, extracted, 5% OCV | setup +41.2 ps, hold +10.5 ps (FF), SIGNOFF PASS | `signoff run signoff/lz_engine.toml`, d8d6116 |
-| Core clock, top | 943 ps at SS | sign-off (extracted): setup +25.1 ps at SS, hold +3.0 ps at FF; flow: +81.0 ps placed, +34.9 ps after the tree, -57.0 ps at global route, -162.0 ps extracted by the route stage, +24.5 / +2.3 ps after the ECO round with its delay buffers and slew repair. At a0ec072 (delay buffers only): +26.3 / +4.3 ps; at 603d74d without them: +26.1 / -24.6 ps | `signoff run signoff/lz_cluster.toml --record`, 82cae6c (runs/lz_cluster_eco5.rst); a0ec072 (runs/lz_cluster_eco4.rst); `make LEVEL=lz_cluster gds`, 603d74d (runs/lz_cluster_route7.rst) |
+| Core clock, top | 943 ps at SS | SIGNOFF PASS; sign-off (extracted): setup +23.9 ps at SS, hold +4.4 ps at FF; flow: +81.0 ps placed, +34.9 ps after the tree, -57.0 ps at global route, -162.0 ps extracted by the route stage, +23.3 / +4.3 ps after the ECO round's fifth form. At 82cae6c: +25.1 / +3.0 ps; at a0ec072 (delay buffers only): +26.3 / +4.3 ps; at 603d74d without them: +26.1 / -24.6 ps | `signoff run signoff/lz_cluster.toml --record`, d0c9c7d (runs/lz_cluster_eco6.rst); 82cae6c (runs/lz_cluster_eco5.rst); a0ec072 (runs/lz_cluster_eco4.rst); `make LEVEL=lz_cluster gds`, 603d74d (runs/lz_cluster_route7.rst) |
 | Throughput | at least 6.2 bytes a cycle | 6.439 | sign-off's goals check in `make signoff` on a clean clone of f3559f8 (runs/lz_cluster_signoff.rst); `lz_cluster_tb +test=workload` |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, FIGURE priming_cycles |
 | Lookup chain | at most 9 cycles | 9, checked by an RTL assertion in every run | rtl/lz_engine.sv |
 | Partition cells | about 24,000 | 21,535 synthesized, 25,073 placed (`MATCH_BYTES` = 24) | engine sign-off run, de0d21e |
-| Top cells | about 14,000 | 25,592 synthesized (sign-off), 33,807 placed, 40,582 routed, 40,589 after the ECO round | 603d74d and 82cae6c (runs/lz_cluster_route7.rst, runs/lz_cluster_eco5.rst) |
+| Top cells | about 14,000 | 25,592 synthesized (sign-off), 33,807 placed, 40,582 routed, 40,589 after the ECO round | 603d74d and d0c9c7d (runs/lz_cluster_route7.rst, runs/lz_cluster_eco6.rst) |
 | Partition utilization | 53% | 52.8% routed | engine sign-off run |
 | Channels between partitions | at most 12 um | 10.26 to 10.37 um | `flow/check_floorplan.py lz_cluster`, de0d21e |
-| Clock insertion | at most 595 ps, flat | top flat: 541.8 ps at SS, 452.7 at TT, 404.6 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, 82cae6c (runs/lz_cluster_eco5.rst); runs/lz_engine_closure.rst |
-| Clock skew | at most 100 ps, flat | top flat: 75.0, 82.0, 87.6 ps at SS, TT, FF (73.1 ps at SS at a0ec072, 157.8 ps at 65861ce); partition alone 24 ps at SS | `make check-clock-tree`, 82cae6c (runs/lz_cluster_eco5.rst); runs/lz_engine_closure.rst |
-| SLVT share | at most 25% | 1.2% of partition cells, 2.4% of top cells (82cae6c, after the ECO round) | `make check-cells-lz_engine`, `make check-cells-lz_cluster` |
+| Clock insertion | at most 595 ps, flat | top flat: 539.9 ps at SS, 452.7 at TT, 404.6 at FF; partition alone 158/168/183 ps (min/mean/max) at SS | `make check-clock-tree`, d0c9c7d (runs/lz_cluster_eco6.rst); runs/lz_engine_closure.rst |
+| Clock skew | at most 100 ps, flat | top flat: 73.1, 82.0, 87.6 ps at SS, TT, FF (75.0 ps at SS at 82cae6c, 157.8 ps at 65861ce); partition alone 24 ps at SS | `make check-clock-tree`, d0c9c7d (runs/lz_cluster_eco6.rst); runs/lz_engine_closure.rst |
+| SLVT share | at most 25% | 1.2% of partition cells, 2.4% of top cells (d0c9c7d, after the ECO round) | `make check-cells-lz_engine`, `make check-cells-lz_cluster` |
 | Clock-net cells, delay cells | x2 and up; HB only from hold repair | pass at both levels | `make check-cells-lz_engine`, `make check-cells-lz_cluster` (65861ce) |
-| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 1.82% VDD, 2.34% VSS (2.02% and 2.47% at 16f3458) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, 82cae6c |
-| RC before routing against extraction | mean within 5%, 90% of nets within 15% | partition R -0.9%, 100%; C +0.2%, 69.8% (miss, rebuilt at d72dbd0). Top R -0.5%, 100%; C -5.5%, 56.5% (miss, 82cae6c) | `make check-rc-lz_engine`, `make check-rc-lz_cluster` |
-| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | partition 80.5, 54.2, 41.3 ps, sign-off 41.2 ps; top 81.0, 34.9, -162.0 ps, sign-off +25.1 ps, 9.8 ps off the tree's (tree and route misses) | `make check-margins-lz_engine`; `make check-margins-lz_cluster`, 82cae6c |
+| Static IR drop | 0.6% in the partition, 2.4% at the top | 0.39% (partition); top 1.82% VDD, 2.34% VSS (2.02% and 2.47% at 16f3458) | engine sign-off run (estimate: typical-only SRAM models); top sign-off run, d0c9c7d |
+| RC before routing against extraction | mean within 5%, 90% of nets within 15% | partition R -0.9%, 100%; C +0.2%, 69.8% (miss, rebuilt at d72dbd0). Top R -0.5%, 100%; C -5.3%, 56.4% (miss, d0c9c7d) | `make check-rc-lz_engine`, `make check-rc-lz_cluster` |
+| Stage setup margins | 80, 40, 25 ps; sign-off within 25 ps of clock tree | partition 80.5, 54.2, 41.3 ps, sign-off 41.2 ps; top 81.0, 34.9, -162.0 ps, sign-off +23.9 ps, 11.0 ps off the tree's (tree and route misses) | `make check-margins-lz_engine`; `make check-margins-lz_cluster`, d0c9c7d |
 | Scan chains | at most 700 flops, one clock | partition 8 chains, longest 558, shift passes; top 74 chains through the engines, longest 659, shift passes on the routed netlists; shift mode timed at the top with the apb chain's ports on `pclk` (passes at 440fd33, +183.6 ps, with the reset ports bounded at 6 ns in that mode; -93.5 ps at 51499a2 under the 943 ps bound) | `make check-scan-lz_engine`, `make check-scan-lz_cluster`, top sign-off run, 51499a2 |
 | Layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7, with M8 given no capacity in global routing (routing and DRC pass in sign-off) | engine sign-off run; top sign-off run, 51499a2 |
 | Port budgets | 400 / 380 ps, APB 4.5 ns | in the SDC, passing `signoff --early` on the top | CI |
