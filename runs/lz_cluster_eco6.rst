@@ -123,3 +123,27 @@ What is left
   round's settings. The cause, the partition's hold cells on ``rst_n`` behind a scalar view, needs
   the partition's SDC to give ``rst_n`` a minimum input delay and both levels built again; that
   was not run.
+
+``make signoff`` at f21ba3f
+---------------------------
+
+``make signoff`` (eight threads) ran at f21ba3f in the build folder of the clean clone of f3559f8
+that had run it before (runs/lz_cluster_signoff.rst). Stages run again only where their inputs'
+content changed: the partition's stages and the top's up to detailed routing were taken as they
+stood, and the top's ECO, finish and GDS stages ran again, as did both sign-off runs and every
+own check. It took 131 minutes, 65 of them in the ECO round (3,926 s; the same seven passes,
+1154 to 0 violations, about a quarter slower per pass than the run above).
+
+* The top's ECO and final databases (eco.odb, final.odb) and its final netlist are byte for byte
+  those of the run above, and its extraction differs only in the SPEF's date line. The GDS files
+  differ in 1,032 bytes; every cell and layer holds the same number of shapes (read by KLayout),
+  and no XOR was run.
+* ``signoff run signoff/lz_engine.toml``: SIGNOFF PASS, 29 checks passing.
+* ``signoff run signoff/lz_cluster.toml``: SIGNOFF PASS, 31 checks passing, its record check
+  comparing every figure with runs/signoff.csv; setup +23.9 ps, hold +4.4 ps, the throughput goal
+  6.439 bytes a cycle.
+* The own checks ended with exit status 2 on the misses listed in signoff/pending: RC correlation
+  at both levels (C +0.2% and 69.8% for the partition, -5.3% and 56.4% for the top) and the
+  top's tree and route margins. Everything else passed as above, the partition's margins (80.5,
+  54.2, 41.3 ps, sign-off 41.2 ps) and cell use (SLVT 1.2%) included.
+

@@ -669,4 +669,5 @@ Records:
   sign-off runs of the third and fourth forms.
 * lz_cluster_eco6.rst: the ECO round's fifth form on the routed top of 603d74d (nets near the slew
   limit moved to M7 too, the clock leaf split at its middle, the reset paths into the partitions
-  sped by their flat setup), its sign-off run (SIGNOFF PASS) and own checks.
+  sped by their flat setup), its sign-off run (SIGNOFF PASS) and own checks, and ``make signoff``
+  at f21ba3f (SIGNOFF PASS at both levels).
