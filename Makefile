@@ -271,18 +271,28 @@ $(BLOCK_VIEWS): FORCE
 	$(SUB_MAKE) LEVEL=$(notdir $(@D:/views=)) VIEW_SOURCE=final views
 
 # every level to GDS in order, the engine's routed views first (the top reads them), each level's sign-off run,
-# then the own checks; a level whose stage fails stops the target there. The own checks run
-# whatever the top's sign-off says, and the target fails if either fails. SIGNOFF_FLAGS passes
-# flags to both sign-off runs (--record writes their figures to runs/signoff.csv).
-SIGNOFF_THREADS ?= 8
+# then the own checks. The engine's sign-off runs beside the top's stages, on
+# SIGNOFF_SIDE_THREADS, since the top reads only the engine's views; a level whose stage fails
+# stops the target there. The own checks run whatever the top's sign-off says, and the target
+# fails if any of the three fails. SIGNOFF_FLAGS passes flags to both sign-off runs (--record
+# writes their figures to runs/signoff.csv). Detailed routing and the ECO round take
+# SIGNOFF_THREADS too, in place of a level's ROUTE_THREADS.
+SIGNOFF_THREADS ?= 14
+SIGNOFF_SIDE_THREADS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_MAKE = $(SUB_MAKE) THREADS=$(SIGNOFF_THREADS) ROUTE_THREADS=$(SIGNOFF_THREADS)
 signoff:
 	@test "$(BUILD_DIR)" = build || { echo "make signoff: sign-off reads build/, so BUILD_DIR must be build"; exit 1; }
-	$(SUB_MAKE) LEVEL=lz_engine THREADS=$(SIGNOFF_THREADS) finish gds
-	$(SUB_MAKE) LEVEL=lz_engine THREADS=$(SIGNOFF_THREADS) VIEW_SOURCE=final views
-	signoff run signoff/lz_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(SUB_MAKE) LEVEL=lz_cluster THREADS=$(SIGNOFF_THREADS) VIEW_SOURCE=final finish gds
+	$(SIGNOFF_MAKE) LEVEL=lz_engine finish gds
+	$(SIGNOFF_MAKE) LEVEL=lz_engine VIEW_SOURCE=final views
 	@status=0; \
+	echo "signoff run signoff/lz_engine.toml beside the top's stages (log in build/signoff_lz_engine.log)"; \
+	signoff run signoff/lz_engine.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > build/signoff_lz_engine.log 2>&1 & \
+	engine=$$!; \
+	$(SIGNOFF_MAKE) LEVEL=lz_cluster VIEW_SOURCE=final finish gds || status=2; \
+	wait $$engine || status=1; \
+	tail -40 build/signoff_lz_engine.log; \
+	if [ $$status = 2 ]; then exit 1; fi; \
 	signoff run signoff/lz_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SUB_MAKE) -k CHECK_THREADS=$(SIGNOFF_THREADS) checks || status=1; \
 	exit $$status

@@ -6,8 +6,8 @@ own Tcl for Yosys and OpenROAD. It has one script per stage, shared by both leve
 make. Each stage reads the database of the stage before it from ``build/LEVEL/`` and writes its
 own there, with a key file that holds the hashes of its inputs and the values of its settings.
 A stage therefore runs again only when the content of an input or a setting changes. Thread
-counts are fixed (``THREADS``, and ``ROUTE_THREADS`` = 8 for detailed routing and the ECO round),
-so that a run repeats byte for byte.
+counts are fixed (``THREADS``, and ``ROUTE_THREADS`` = 8 for detailed routing and the ECO round;
+``make signoff`` pins both at ``SIGNOFF_THREADS`` = 14), so that a run repeats byte for byte.
 
 ``lz_engine`` is built first. ``lz_cluster`` reads the partition's routed views (the LEF abstract
 and the SS, TT and FF Liberty models), and make builds them when the top needs them. ``LEVEL``
@@ -92,8 +92,8 @@ Target                  Script                Writes in ``build/LEVEL/``
 
 Every stage report gives the setup WNS and TNS at SS, the hold WNS at FF, the cell count, the
 SLVT share and, from the tree on, the clock insertion and skew at SS and FF without derates.
-``make signoff`` builds the partition to GDS and its routed views, runs its sign-off, builds the
-top to GDS, runs its sign-off and then every own check. ``make ci-place`` takes the partition
+``make signoff`` builds the partition to GDS and its routed views, runs its sign-off on four
+threads while it builds the top to GDS, then runs the top's sign-off and every own check. ``make ci-place`` takes the partition
 through global placement and ``make ci-synth-top`` synthesizes the top, as CI runs them.
 
 Stage times of ``make signoff`` on a clean clone of f3559f8 at eight threads
