@@ -96,26 +96,27 @@ SLVT share and, from the tree on, the clock insertion and skew at SS and FF with
 threads while it builds the top to GDS, then runs the top's sign-off and every own check. ``make ci-place`` takes the partition
 through global placement and ``make ci-synth-top`` synthesizes the top, as CI runs them.
 
-Stage times of ``make signoff`` on a clean clone of f3559f8 at eight threads
-(runs/lz_cluster_signoff.rst), in seconds:
+Stage times of ``make signoff`` on a clean clone of 27673a6, the release, at 14 threads
+(runs/flow_1.0.rst), in seconds:
 
 ==========================  ==========  ==========
 Stage                       lz_engine   lz_cluster
 ==========================  ==========  ==========
-synthesis                   15          24
-floorplan                   7           11
-power grid                  26          209
-global placement            73          506
-placement                   76          104
-clock tree                  86          384
-route                       1,222       9,784
-ECO round                   none        170
-finish and GDS              18          27
-views, three corners        84          none
+synthesis                   13          19
+floorplan                   6           7
+power grid                  24          151
+global placement            65          669
+placement                   77          49
+clock tree                  64          118
+route                       729         7,916
+ECO round                   none        4,040
+finish and GDS              12          25
+views, three corners        71          none
 ==========================  ==========  ==========
 
-The ECO round with its delay buffers and slew repair took 3,459 s on the top of d0c9c7d
-(runs/lz_cluster_eco6.rst), most of it in detailed routing.
+The partition's sign-off took about 6.5 minutes beside the top's stages, the top's about 28
+minutes and the own checks about 11. The whole target took 4.6 hours. Detailed routing is most
+of the top's route stage (46 minutes) and of its ECO round (two runs of about 32 minutes).
 
 
 Technology set-up
@@ -231,7 +232,13 @@ specification asks for a mean error within 5% and nine nets in ten within 15%, a
      - 2,062
      - -1.0%, 92.0% (pass)
      - +2.0%, 62.0% (miss)
-     - the partition rebuilt with these figures at 8f8351d (runs/lz_cluster_route8.rst)
+     - the release run of 27673a6 (runs/flow_1.0.rst)
+   * - ``lz_cluster``
+     - its own fit (6a83e6d)
+     - 16,603
+     - -0.6%, 93.3% (pass)
+     - +3.1%, 63.2% (miss)
+     - the release run of 27673a6 (runs/flow_1.0.rst)
    * - ``lz_cluster``
      - its own fit (6a83e6d)
      - 17,566
@@ -402,63 +409,54 @@ route        25 ps     sign-off WNS stays within 25 ps of the post-tree figure
    * - Stage
      - Margin
      - ``lz_engine``
-     - ``lz_cluster``, signed off
-     - ``lz_cluster``, rebuilt
+     - ``lz_cluster``
    * - placement
      - 80
      - +76.3 (miss)
-     - +81.0
-     - +84.1
+     - +80.3
    * - clock tree
      - 40
      - +50.7
-     - +34.9 (miss)
-     - +12.9 (miss)
+     - +11.7 (miss)
    * - global route, after repair
      -
      - +38.3
-     - -57.0
-     - +6.9
+     - +14.8
    * - route, extracted by the stage
      - 25
      - +36.6
-     - -162.0 (miss)
-     - -83.0 (miss)
+     - -98.3 (miss)
    * - ECO round, extracted by the round
      -
      -
-     - +23.3
-     - not run
+     - +3.0
    * - sign-off, extracted
      -
      - +34.4
-     - +23.9
-     - not run
+     - +4.6
    * - sign-off against the clock tree
      - within 25
      - 16.3 below (pass)
-     - 11.0 below (pass)
-     - not run
+     - 7.1 below (pass)
    * - run
      -
-     - the partition rebuilt at 37c6209 with its input minimum delays and its own RC
-       (runs/lz_cluster_route8.rst)
-     - the routed top of 603d74d with the ECO round of d0c9c7d, RTL 811f053
-       (runs/lz_cluster_route7.rst, runs/lz_cluster_eco6.rst)
-     - the top rebuilt at 717185e on the partition of 8f8351d (runs/lz_cluster_route8.rst)
+     - the release run of 27673a6 (runs/flow_1.0.rst)
+     - the release run of 27673a6 (runs/flow_1.0.rst)
 
 The partition misses its placement margin by 3.7 ps on ``fetch_credit`` and holds the rest. The
-top rebuilt with its own RC, the merge's fences and the tree balanced at SS and FF together holds
-the placement margin and reads +6.9 ps at global route and -83.0 ps extracted, 64 and 79 ps better
-than the signed-off top, but misses the tree margin on input ports whose hold cells cost 296 ps at
-SS, and the route margin on the lane paths across the engine rows. All misses stand in
-signoff/pending.
+top holds the placement margin and misses the tree margin on input ports whose hold cells cost
+about 300 ps at SS. It misses the route margin by 123 ps: global route read +14.8 ps, but its
+estimate reads the clock branches 50 to 120 ps late by different amounts, so the branches that
+it balanced part by 30 to 60 ps once extracted, against the lane paths from the west band. The
+ECO round's threshold swaps close the top at sign-off. All misses stand in signoff/pending.
 
 
 Release
 -------
 
 The flow's first production release is ``flow-1.0``. It is tagged at the release commit, and the
-correlation and margin tables above give the figures of that commit's runs.
+stage times and the correlation and margin tables above give the figures of that commit's
+``make signoff`` run on a clean clone, which gave SIGNOFF PASS at both levels. ``signoff run
+--release`` passed at both levels on the same build (runs/flow_1.0.rst).
 
-Release commit: (set at release)
+Release commit: 27673a6 (27673a6770ae857750ed266e6df8f6362eee67a1)

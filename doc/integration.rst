@@ -7,9 +7,10 @@ It is signed off as a block at 943 ps at the slow corner (SS, 0.63 V, 100 C) and
 corners, so the chip places it whole and times it at its ports. Ingress, APB and test enter on the
 west edge, egress leaves from the east edge, and the core clock enters at the south-west corner.
 
-Figures below are from the signed-off top of d0c9c7d, which is the routed top of 603d74d after the
-ECO round (runs/lz_cluster_eco6.rst), unless another run is named. ``make signoff`` at f21ba3f
-rebuilt that top byte for byte and passed sign-off at both levels.
+The clock, port and sign-off figures below are from the release run of 27673a6 (``make
+signoff`` on a clean clone, SIGNOFF PASS at both levels, runs/flow_1.0.rst). Figures that name
+d0c9c7d are from the signed-off top of that commit (runs/lz_cluster_eco6.rst) and were not
+measured again on the release build.
 
 
 Outline and layers
@@ -68,26 +69,29 @@ feeds the eight partition clock pins and the branches of the bands. The block wa
 signed off with a BUFx4_ASAP7_75t_R driving its clock pin.
 
 Insertion delay and skew were measured flat by the project's clock-tree check (``make
-check-clock-tree``) on the signed-off top of d0c9c7d, with both netlists and sign-off's extracted
+check-clock-tree``) on the release build, with both netlists and sign-off's extracted
 parasitics, over all 41,751 register and macro clock pins of both levels:
 
 ======  ======================  ==============  =============  ========  ====================
-Corner  Partition clock pins    Earliest sink   Insertion      Skew      Mean at top
+Corner  Partition clock pins    Earliest sink   Insertion      Skew      Mean at port
                                                 (latest sink)            registers
 ======  ======================  ==============  =============  ========  ====================
-SS      371.7 to 389.7 ps       466.8 ps        539.9 ps       73.1 ps   499.6 ps
-TT      308.9 to 325.1 ps       370.7 ps        452.7 ps       82.0 ps   406.2 ps
-FF      273.0 to 287.7 ps       317.0 ps        404.6 ps       87.6 ps   353.9 ps
+SS      386.2 to 403.0 ps       478.4 ps        569.4 ps       91.0 ps   516.9 ps
+TT      321.7 to 336.1 ps       394.9 ps        461.4 ps       66.6 ps   422.8 ps
+FF      284.7 to 297.2 ps       340.8 ps        402.0 ps       61.2 ps   369.8 ps
 ======  ======================  ==============  =============  ========  ====================
 
-The specification's limits are 595 ps of insertion and 100 ps of skew. The latest sink at every
-corner is ``merge.tap_data_in[0]`` and the earliest ``ingress.write_data[38]``. The last column
-is sign-off's mean clock arrival at the top's own registers, from which the port budgets count.
+The specification's limits are 595 ps of insertion and 100 ps of skew. The latest sink is the
+clock pin of ``staging.bank[8]``'s SRAM at SS and TT and ``merge.incoming_data[109]`` at FF; the
+earliest is ``merge.beat_low[2][10]`` at SS and ``south.lane_a_data_east[63]`` at TT and FF. The
+last column is sign-off's mean clock arrival at the 591 port registers of ``clk``, from which the
+port budgets count.
 The four copies are the same block, so they show the same insertion when the spine delivers the
 clock to their pins together.
 
 ``pclk`` enters on the west edge and feeds a small tree in the west band, with a mean arrival of
-72.6, 54.4 and 45.4 ps at SS, TT and FF. It is asynchronous to ``clk``.
+69.1, 51.8 and 43.2 ps at its 112 port registers at SS, TT and FF. It is asynchronous to
+``clk``.
 
 
 Port timing
@@ -121,15 +125,15 @@ timing, and the block must then be timed again with the chip's own drivers and l
 models of the flow's view stage carry no driving cell, so a chip timing run applies its own. In
 the ``shift`` mode the ingress and egress ports take 4 ns outside and the resets 6 ns.
 
-The block's margins at its ports, from the sign-off run of d0c9c7d, are:
+The block's margins at its ports, from the sign-off run of the release, are:
 
 ===============================================  ==============================================
 Figure                                           Result
 ===============================================  ==============================================
-output setup, worst at SS                        +269.6 ps, ``s_axis_tready``
-output hold, worst at FF                         +39.0 ps, ``m_axis_tdata[49]``
-worst setup at TT and FF (``m_axis_tready``)     +172.6 ps and +234.9 ps
-port register clock arrival about the mean, SS   32.8 ps over 591 registers (sign-off's limit
+output setup, worst at SS                        +283.9 ps, ``s_axis_tready``
+output hold, worst at FF                         +30.6 ps, ``m_axis_tuser[16]``
+worst setup at FF (``m_axis_tready``)            +204.2 ps
+port register clock arrival about the mean, SS   30.4 ps over 591 registers (sign-off's limit
                                                  47.15 ps)
 ===============================================  ==============================================
 
@@ -220,7 +224,7 @@ while ``rst_n`` is low, and the cluster testbench checks that it does.
 Bit 8e+i of ``scan_in`` and ``scan_out`` is chain i of engine e, and bit 64+j is chain j of the
 top. Every flop passes its data on from its inverting output, so a chain with an odd number of
 flops returns its input inverted. The lengths are those of the shift check (``make
-check-scan-lz_cluster``) on the netlists of d0c9c7d:
+check-scan-lz_cluster``) on the netlists of the release build:
 
 ==========================  =============================  ======  ======  ==================
 Bits                        Chain                          Clock   Flops   At ``scan_out``

@@ -708,6 +708,76 @@ Area is standard cells, taps and macros over the core.
      - 0
      - 39,144
      - 136,196 (69)
+   * - lz_engine
+     - 811f053 (release flow-1.0, 27673a6)
+     - final, sign-off run (SIGNOFF PASS; byte for byte the database of 37c6209)
+     - +34.4
+     - 0
+     - +9.7
+     - 0
+     - 0 (routing and DRC pass)
+     - 24,997
+     - 52.8% of the core
+   * - lz_cluster
+     - 811f053 (release flow-1.0, 27673a6)
+     - placement
+     - +80.3
+     - 0
+     - -6.6
+     - not run
+     - not run
+     - 32,366
+     - 135,153 (69)
+   * - lz_cluster
+     - 811f053 (release flow-1.0, 27673a6)
+     - clock tree
+     - +11.7
+     - 0
+     - +4.1
+     - not run
+     - not run
+     - 36,203
+     -
+   * - lz_cluster
+     - 811f053 (release flow-1.0, 27673a6)
+     - global route, after repair
+     - +14.8
+     - 0
+     - +13.6
+     - 0
+     - not run
+     - 39,743
+     -
+   * - lz_cluster
+     - 811f053 (release flow-1.0, 27673a6)
+     - route, extracted by the stage
+     - -98.3
+     - -2,304.4
+     - +3.3
+     - 0
+     - 0
+     - 39,743
+     -
+   * - lz_cluster
+     - 811f053 (release flow-1.0, 27673a6)
+     - ECO round (extracted by the round)
+     - +3.0
+     - 0
+     - +5.9
+     - 0
+     - 48 M2 spacing markers of the clock rule (sign-off passes)
+     - 39,743
+     -
+   * - lz_cluster
+     - 811f053 (release flow-1.0, 27673a6)
+     - final, sign-off run (SIGNOFF PASS)
+     - +4.6
+     - 0
+     - +6.0
+     - 0
+     - 0 (routing and DRC pass)
+     - 39,743
+     -
 
 Records:
 
@@ -772,6 +842,10 @@ Records:
 * lz_cluster_mutants.rst: the lookahead mutant of engine 6 that the cluster bench missed, the
   engine bench's check of ``fetch_credit`` against the block phases, and the ``rounds`` run
   repeated with the engine clocks gated and running.
+* flow_1.0.rst: the release, ``make signoff`` on a clean clone of 27673a6 into an empty build
+  folder (SIGNOFF PASS at both levels), the release runs, the own checks, the clock estimate
+  against extraction at the top's route stage, and the layout pictures flow_1.0_lz_cluster.png and
+  flow_1.0_lz_engine.png.
 
 
 History of builds
@@ -786,6 +860,16 @@ lz_cluster_route7.png, that of 16f3458 in lz_cluster_route6.png, that of 51499a2
 lz_cluster_route5.png, that of 65861ce in lz_cluster_route3.png and that of 9d259f1 in
 lz_cluster_route.png. The tree stage is in lz_cluster_cts.png, the placement at de0d21e in
 lz_cluster_place.png, and the routed partition in lz_engine_route.png.
+
+**Release flow-1.0, make signoff on a clean clone of 27673a6** (flow_1.0.rst). The target built
+both levels from an empty build folder at 14 threads in 4.6 hours, with the partition's sign-off
+beside the top's stages. The partition came out byte for byte as at 37c6209 and gave SIGNOFF PASS
+(+34.4 / +9.7 ps). The top, the first build with the clock rule at the minimum width and long
+vertical runs moved to M7, read +14.8 ps at global route and -98.3 ps extracted, and the ECO
+round's 1,095 threshold swaps brought it to SIGNOFF PASS with setup +4.6 ps and hold +6.0 ps.
+``signoff run --release`` passed at both levels. The own checks failed only on the rows of
+signoff/pending (RC at both levels, the partition's placement margin, the top's tree and route
+margins); flat timing passed at SS and FF across the boundary.
 
 **make signoff at f21ba3f** (lz_cluster_eco6.rst). The target ran in the build folder of the
 earlier clean clone of f3559f8, so only the stages whose inputs had changed ran again, which were

@@ -12,44 +12,50 @@ table, nine-cycle lookup chain, token packer and a 4 KB output buffer) and is ha
 placed eight times. The top `lz_cluster` holds twelve staging banks, the slot allocator, the
 priming arbiter with its two read lanes, the output merge, the APB slave and the resets.
 
-<img src="runs/lz_cluster_eco6.png" width="640" alt="routed lz_cluster">
+Release `flow-1.0` is commit 27673a6. `make signoff` on a clean clone of it, into an empty build
+folder, gave SIGNOFF PASS at both levels, and `signoff run --release` passed at both
+(runs/flow_1.0.rst). Two flow figures still miss: wire capacitance before routing at both levels,
+and the stage margins of the partition's placement and of the top's tree and route stages. They
+stand in signoff/pending.
 
-The signed-off top of d0c9c7d (runs/lz_cluster_eco6.rst), 629.6 x 314.8 um: the twelve staging
-banks in the west band, the eight `lz_engine` copies in two rows (north R0, south MX), the lanes
-and return buses in the north and south bands, and the merge and egress in the east band.
+<img src="runs/flow_1.0_lz_cluster.png" width="640" alt="routed lz_cluster">
+
+The top of the release run, 629.6 x 314.8 um: the twelve staging banks in the west band, the
+eight `lz_engine` copies in two rows (north R0, south MX), the lanes and return buses in the
+north and south bands, and the merge and egress in the east band.
 
 ## Targets and results
 
-The top's figures are from its sign-off run at d0c9c7d, the routed top of 603d74d (RTL 811f053)
-after the ECO round, built by the flow as it stood then. The partition's are from its rebuild with
-its input minimum delays and its own wire RC at 8f8351d, signed off at 2cfa3d0 and repeated byte
-for byte at 37c6209 (runs/lz_cluster_route8.rst), unless the row names another run.
+Every figure is from the release run of 27673a6 (`make signoff SIGNOFF_FLAGS=--record` on a clean
+clone, runs/flow_1.0.rst), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 943 ps at SS, extracted, 5% OCV | SIGNOFF PASS, setup +34.4 ps at SS, hold +9.7 ps at FF | `signoff run --record`, 2cfa3d0; again at 37c6209 (runs/lz_cluster_route8.rst) |
-| Core clock, top | 943 ps at SS | SIGNOFF PASS, setup +23.9 ps at SS, hold +4.4 ps at FF | `signoff run --record`, d0c9c7d (runs/lz_cluster_eco6.rst) |
-| Throughput | at least 6.2 bytes a cycle | 6.439 | sign-off's goals, `lz_cluster_tb +test=workload`, f21ba3f |
-| Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, recorded in runs/signoff.csv, f21ba3f |
-| Lookup chain | at most 9 cycles | 9, held by an RTL assertion in every run | rtl/lz_engine.sv, 75040af |
-| Partition cells | about 24,000 | 21,535 synthesized, 24,997 routed (`MATCH_BYTES` = 24) | partition sign-off, 2cfa3d0 |
-| Top cells | 14,000 in the sheet, about 25,600 planned from synthesis | 25,592 synthesized, 40,589 placed after the ECO round | sign-off, d0c9c7d |
-| Partition utilization | 53% | 52.9% routed | `make check-partitions`, d0c9c7d |
-| Channels between partitions | at most 12 um | 10.26 to 10.37 um | `make check-partitions`, d0c9c7d |
-| Clock insertion, flat | at most 595 ps | 539.9, 452.7, 404.6 ps at SS, TT, FF (partition alone 158 to 182 ps at SS, mean 168) | `make check-clock-tree`, d0c9c7d; runs/lz_engine_closure.rst |
-| Clock skew, flat | at most 100 ps | 73.1, 82.0, 87.6 ps at SS, TT, FF (partition alone 24 ps at SS) | `make check-clock-tree`, d0c9c7d; runs/lz_engine_closure.rst |
-| Port budgets | 400 and 380 ps, APB 4.5 ns | set in the SDC, port register skew 32.8 ps at SS (limit 47.15) | sign-off, d0c9c7d |
-| SLVT share | at most 25% | 1.3% partition, 2.4% top | `make check-cells-LEVEL`, 8f8351d, d0c9c7d |
-| Clock-net cells, delay cells | x2 and up, HB only from hold repair | pass at both levels | `make check-cells-LEVEL`, 8f8351d, d0c9c7d |
-| Static IR drop, top, estimate | 2.4% of the 3% a rail | 1.82% VDD, 2.34% VSS | sign-off, d0c9c7d |
-| Static IR drop, partition, estimate | 0.6% of the 3% a rail | 0.38% VDD, 0.39% VSS | partition sign-off (runs/lz_engine_closure.rst) |
-| RC before routing, partition | mean error within 5%, 90% of nets within 15% | the flow's global-route estimate with the partition's own fit: R -1.0% and 92.0%, C +2.0% and 62.0% (miss) | `make check-rc-lz_engine`, 8f8351d (runs/rc_correlation.rst) |
-| RC before routing, top | mean error within 5%, 90% of nets within 15% | the top's own fit on the routed top it was fitted on: R -0.6% and 93.1%, C +2.9% and 67.2% (miss) | `make check-rc-lz_cluster` on d0c9c7d (runs/rc_correlation.rst) |
-| Stage setup margins, partition | 80, 40 and 25 ps, sign-off within 25 ps of the tree | 76.3 (miss), 50.7 and 36.6 ps, sign-off 34.4 ps, 16.3 ps off the tree (pass) | `make check-margins-lz_engine`, 37c6209 |
-| Stage setup margins, top | 80, 40 and 25 ps, sign-off within 25 ps of the tree | 81.0, 34.9 (miss) and -162.0 ps (miss), sign-off 23.9 ps, 11.0 ps off the tree (pass). Rebuilt at 717185e: 84.1, 12.9 (miss), +6.9 at global route, -83.0 (miss) extracted, not signed off | `make check-margins-lz_cluster`, d0c9c7d; stage reports, 717185e (runs/lz_cluster_route8.rst) |
-| Scan chains | at most 700 flops, one clock | 74 chains (8 in each partition and 10 of the top's own), longest 659, all shift | `make check-scan-lz_cluster`, d0c9c7d |
-| Scan shift timing | 100 MHz | shift mode setup +132.9 ps at SS | sign-off, d0c9c7d |
-| Layers | partition M1 to M6, top to M7, M8 and M9 power | partition M2 to M6, top M2 to M7, no signal on M8 or M9 | sign-off routing, d0c9c7d |
+| Core clock, partition | 943 ps at SS, extracted, 5% OCV | SIGNOFF PASS, setup +34.4 ps at SS, hold +9.7 ps at FF | sign-off, recorded in runs/signoff.csv |
+| Core clock, top | 943 ps at SS | SIGNOFF PASS, setup +4.6 ps at SS, hold +6.0 ps at FF | sign-off, recorded in runs/signoff.csv |
+| Release bars | nothing open | SIGNOFF PASS at both levels, 30 checks each | `signoff run --release` |
+| Flat timing across the boundary | met at SS and FF | setup +4.6 ps (boundary +74.2) at SS, hold +6.0 ps (boundary +21.0) at FF | `make check-flat-timing` |
+| Throughput | at least 6.2 bytes a cycle | 6.439 | sign-off's goals, `lz_cluster_tb +test=workload` |
+| Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, recorded in runs/signoff.csv |
+| Lookup chain | at most 9 cycles | 9, held by an RTL assertion in every run | rtl/lz_engine.sv |
+| Partition cells | about 24,000 | 21,535 synthesized, 24,997 routed (`MATCH_BYTES` = 24) | partition sign-off |
+| Top cells | 14,000 in the sheet, about 25,600 planned from synthesis | 25,592 synthesized, 39,743 after the ECO round | sign-off, eco stage report |
+| Partition utilization | 53% | 52.8% routed | `make check-partitions` |
+| Channels between partitions | at most 12 um | 10.26 to 10.37 um | `make check-partitions` |
+| Clock insertion, flat | at most 595 ps | 569.4, 461.4, 402.0 ps at SS, TT, FF | `make check-clock-tree` |
+| Clock skew, flat | at most 100 ps | 91.0, 66.6, 61.2 ps at SS, TT, FF | `make check-clock-tree` |
+| Port budgets | 400 and 380 ps, APB 4.5 ns | set in the SDC, port register skew 30.4 ps at SS (limit 47.15) | sign-off |
+| SLVT share | at most 25% | 1.3% partition, 2.3% top | `make check-cells-LEVEL` |
+| Clock-net cells, delay cells | x2 and up, HB only from hold repair | pass at both levels | `make check-cells-LEVEL` |
+| Static IR drop, top, estimate | 2.4% of the 3% a rail | 1.82% VDD, 2.34% VSS | sign-off |
+| Static IR drop, partition, estimate | 0.6% of the 3% a rail | 0.38% VDD, 0.39% VSS | partition sign-off |
+| RC before routing, partition | mean error within 5%, 90% of nets within 15% | R -1.0% and 92.0%, C +2.0% and 62.0% (miss) | `make check-rc-lz_engine` |
+| RC before routing, top | mean error within 5%, 90% of nets within 15% | R -0.6% and 93.3%, C +3.1% and 63.2% (miss) | `make check-rc-lz_cluster` |
+| Stage setup margins, partition | 80, 40 and 25 ps, sign-off within 25 ps of the tree | 76.3 (miss), 50.7 and 36.6 ps, sign-off 34.4 ps, 16.3 ps off the tree | `make check-margins-lz_engine` |
+| Stage setup margins, top | 80, 40 and 25 ps, sign-off within 25 ps of the tree | 80.3, 11.7 (miss) and -98.3 ps (miss), sign-off 4.6 ps, 7.1 ps off the tree | `make check-margins-lz_cluster` |
+| Scan chains | at most 700 flops, one clock | 74 chains (8 in each partition and 10 of the top's own), longest 659, all shift | `make check-scan-lz_cluster` |
+| Scan shift timing | 100 MHz | shift mode setup +49.2 ps at SS | sign-off |
+| Layers | partition M1 to M6, top to M7, M8 and M9 power | no signal net above M7 at the top or above M6 in the partition | sign-off routing |
 
 The sheet estimated 14,000 cells for the top. Synthesis gives 25,592, with the register stages
 that the lanes and the merge need to cross the 630 um die within 943 ps, so the top's planned size
@@ -57,30 +63,27 @@ is about 25,600 cells (Design plan, section Sizes).
 
 ## Status
 
-The design is not signed off. The top's signed-off databases are those of d0c9c7d, built by the
-flow as it stood then on the partition of f21ba3f; `make signoff` at f21ba3f gave SIGNOFF PASS at
-both levels there (runs/lz_cluster_eco6.rst). Since then the flow has changed at both levels: the
-partition's inputs take minimum delays from the top's distribution, each level has its own wire
-RC, the top's clock tree splits every wide leaf and balances its branches at SS and FF together,
-and the merge's reset and outcome registers are fenced beside the merge. The partition was
-rebuilt with these changes and gives SIGNOFF PASS (setup +34.4 ps, hold +9.7 ps). The top was
-rebuilt on it at 717185e through the route stage: placed +84.1 ps, +12.9 ps after the tree, +6.9 ps
-at global route and -83.0 ps extracted, with hold -15.1 ps at FF and no routing violation
-(runs/lz_cluster_route8.rst). The route stage's clock and slew changes that followed (the trunk
-at the minimum width, long vertical runs across the engine rows moved to M7, placement slew at a
-20% margin) are not in that build. Its ECO round took 407 setup swaps where the round of d0c9c7d
-took 1,258, and read +20.9 ps setup and +5.1 ps hold ahead of its routing, whose result was not
-read. No sign-off or own check has run on it, and `make signoff` has not run at the current
-commit.
+Both levels are signed off at 27673a6, the release commit, and the hand-off views are built from
+its databases by `make handoff`. The run took 4.6 hours at 14 threads. The partition's databases
+are byte for byte those of its earlier build at 37c6209. The top is the first build with the
+route stage's clock rule at the minimum width and its long vertical runs on M7.
+
+The top closes only through its ECO round. The route stage's extraction read -98.3 ps, 113 ps
+below its global route, because the global route's estimate read every clock branch 50 to 120 ps
+later than extraction, by different amounts, and so left the west band's launch branches later
+than the capture branches in the north and east. The round's 1,095 threshold swaps brought setup
+to +3.0 ps in its own estimate and +4.6 ps at sign-off. Its detailed routing ended with 48 M2
+spacing markers of the clock rule's double spacing beside the tap buffers, which sign-off, judging
+the LEF's spacing, passes.
 
 The own checks that miss are listed in signoff/pending:
 
 | Check | Miss |
 | --- | --- |
 | `check-rc-lz_engine` | the global-route estimate of wire C reads +2.0% in the mean but 62.0% of nets within 15%, against 90% |
-| `check-rc-lz_cluster` | the same with the top's own figures, +2.9% and 67.2%, on the routed top they were fitted on |
+| `check-rc-lz_cluster` | the same with the top's own figures, +3.1% and 63.2% |
 | `check-margins-lz_engine` | placed +76.3 ps on `fetch_credit` (margin 80) |
-| `check-margins-lz_cluster` | on the signed-off top, after the tree +34.9 ps (margin 40) and extracted by the route stage -162.0 ps (margin 25); on the rebuilt top, after the tree +12.9 ps and extracted -83.0 ps |
+| `check-margins-lz_cluster` | after the tree +11.7 ps (margin 40), extracted by the route stage -98.3 ps (margin 25) |
 
 RC correlation and the stage margins are the two flow figures that the hand-over names, with
 sign-off at both levels, as its condition of done. After three attempts each, the RC misses stand
@@ -91,22 +94,26 @@ its reason from sign-off's rtl check. The history of the builds is in runs/runs.
 ## Open items and known weaknesses
 
 - The worst setup paths run from the west band's lane registers along the bands to the merge's
-  tap, some 500 um of buffered wire in a cycle. The worst sign-off path at d0c9c7d is still one
-  of them (`lane_b_data[119]` to `merge.tap_data_in[119]`, +23.9 ps). A register stage, or
-  placement nearer the middle, would remove them.
-- Setup on the signed-off top read 83 to 105 ps worse extracted than at global route (-57.0
-  against -162.0 ps at 603d74d), when the top used the partition's wire RC. The top has its own fit
-  since 6a83e6d and its rebuild reads +6.9 ps at global route and -83.0 ps extracted.
+  tap, some 500 um of buffered wire in a cycle. The worst sign-off path of the release is one of
+  them (`lane_a_data[117]` to `merge.tap_data_in[117]`, +4.6 ps). A register stage, or placement
+  nearer the middle, would remove them.
+- Setup reads far worse extracted than at global route: -57.0 against -162.0 ps at 603d74d with
+  the partition's wire RC, +6.9 against -83.0 ps at 717185e with the top's own, and +14.8
+  against -98.3 ps in the release. In the release the cause is the clock. With the clock rule at
+  the minimum width, the global route's estimate reads every branch 50 to 120 ps later than
+  extraction, by a different amount on each, so the balance done on the estimate leaves the west
+  band's launch branches 30 to 60 ps later than the capture branches once extracted
+  (runs/flow_1.0.rst). Why the estimate reads the clock late was not measured; the double
+  spacing of the rule lowers coupling below that at which the capacitance was fitted.
 - At global route of 811f053 the west band's two clock branches spread 162 and 85 ps against 37
   and 35 ps at the tree stage, with the lane registers that launch the worst paths as the latest
   sinks. That edge needed branches of its own (d840085).
-- The ECO round's detailed routing works over the whole die, about 25 minutes a pass. It stalled
-  with 18 delay buffers (54 violations, e138cd0) and with resizing (2,463, 7a1fb47), and routed 4
-  buffers clean in 66 minutes and 24.7 GB (2214c49). Why the first pass finds violations away
-  from the new cells was not found. Hold on `lane_a_target[0]` to `north.lane_a_valid[0]` rests
-  on those buffers (+4.4 ps at d0c9c7d), because the two branches are balanced at SS, one by delay
-  cells and one mostly by wire, and part by about 100 ps at FF. Balancing them at FF too would
-  spare the hold cells.
+- The ECO round's detailed routing works over the whole die, about 15 minutes a pass at 14
+  threads. In the release it routed two nets, found 154 violations across the die in its first
+  pass, stopped on a pin without access point on a net it had not touched, ran again and ended
+  with 48 M2 spacing markers beside the clock tap buffers, where the clock rule's double spacing
+  meets the rails (67 minutes). Sign-off judges the LEF's spacing and passes them. Why the first
+  pass finds violations away from the changed nets was not found.
 - The partition views' input constraints are scalars read at an ideal transition. Before the
   input pins had a slew limit (62e6580), flat timing read 172 ps worse across the boundary than
   sign-off (912 ps into `drain_addr[6]` at 6f13099). A transition under the limit still costs time
@@ -114,26 +121,27 @@ its reason from sign-off's rtl check. The history of the builds is in runs/runs.
   flat design, partitions included, and at 16f3458 read -0.3 ps on a path that sign-off passes by
   26.6 ps.
 - The route stage's clock balance can only take delay buffers away from a late branch.
-- Slews pass with little room at d0c9c7d: 317.1 ps at SS on `engine_3/lane_a_data[20]` (limit
-  320) and 56.1 ps of clock slew at TT (limit 60). The ECO round mends slew only by moving a long
-  vertical run on M3 or M5 to M7, and five of its 84 nets barely moved. The tree stage does not
-  bound a leaf's wire length, so the round splits a leaf afterwards. Why the wide-wire forms of the
-  round left thousands of violations was not read, and the cause of one M4 spacing that sign-off
-  found at 9672ad1, and detailed routing did not, was not found.
+- Signal slew passes with little room in the release: 317.9 ps at SS on `place19666/A` (limit
+  320). Clock slew reads 36.7 ps at TT (limit 60) with the tree's leaves split to 40 um. The
+  route stage moves long vertical runs to M7 (651 nets in the release), which cost detailed
+  routing 61,322 violations in its first pass, mostly on M6, V6 and M7, before it converged. The
+  cause of one M4 spacing that sign-off found at 9672ad1, and detailed routing did not, was not
+  found.
 - The route stage's hold repair meets hold in its own estimate and misses on the closed routes
   (+15.0 against -47.0 ps at FF at 51499a2). Rounds of repair on the closed routes follow since
   d72dbd0, but the cause was not found.
 - One staging register per lane bit drives both bands and the merge's tap. Copies for each band
   passed the bench but read -189.7 ps placed, and would need a lane stage of their own
   (runs/lz_cluster_route5.rst).
-- The trunk is triple width on M4 to M7, where the cluster architecture and design review
-  finding 8 asked for double width, because the rules forbid even multiples (M6.W.3, M7.W.3). The
-  H-tree's leaf nets take the default rule since 1aba711, and the routed top passes sign-off's drc.
+- The trunk and branches are routed at the minimum width with double spacing since 4b10f13, where
+  the cluster architecture and design review finding 8 asked for double width. Triple width, the
+  nearest that the rules allow (M6.W.3, M7.W.3 forbid even multiples), was read by extraction
+  as minimum-width wire anyway (runs/lz_cluster_clock_balance.rst).
 - The static drop passes with little room, 2.34% on VSS against 2.4% (16.4 mV at `engine_0`),
   since the solver draws each partition's current from one M7 strap.
-- `make signoff` has run from an empty build folder once, on a clean clone of f3559f8 (4.7 hours
-  at eight threads). At f21ba3f only the top's last stages ran again (131 minutes). A run from an
-  empty folder at f21ba3f would take about 5.8 hours and was not run.
+- `make signoff` from an empty build folder takes 4.6 hours at 14 threads (release run), 2.2 of
+  them in the top's route stage and 1.1 in its ECO round. It has run from an empty folder twice,
+  at f3559f8 and at the release.
 - The core reset synchronizer and stretcher stand in the centre channel, not the west band, so
   that the stretcher's next state reaches the ingress and the egress in one cycle. They and a few
   other registers there have a clock branch of their own.
@@ -152,10 +160,9 @@ its reason from sign-off's rtl check. The history of the builds is in runs/runs.
   gated and running, which kills it (runs/lz_cluster_mutants.rst; bench, coverage and mutants
   only, gate-level runs not made). The cluster bench has 12 runs, the most that sign-off takes.
 - The partition's `rst_n` input still carries one hold delay cell after its minimum input delay
-  of 30 ps, and the top's input ports carry two HB4xp67 each (296 ps at SS) after the tree stage,
-  which set the rebuilt top's tree margin (runs/lz_cluster_route8.rst). Flat timing across the
-  boundary has not run on the rebuilt top, so the removal of the ECO round's hand-set reset figure
-  is not yet shown to hold.
+  of 30 ps, and the top's input ports carry two HB4xp67 each after the tree stage, which set the
+  top's tree margin (+11.7 ps in the release). Flat timing across the boundary passes in the
+  release with no hand-set figure in the flow (+74.2 ps setup at SS, +21.0 ps hold at FF).
 - `test_mode` and `scan_en` are never high in the functional bench runs. Shift is covered only by
   the scan shift check.
 - CI's early run of the top reads no engine Liberty, so paths into and out of the engines are
