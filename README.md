@@ -82,7 +82,7 @@ The own checks that miss are listed in signoff/pending:
 | --- | --- |
 | `check-rc-lz_engine` | the global-route estimate of wire C reads +2.0% in the mean but 62.0% of nets within 15%, against 90% |
 | `check-rc-lz_cluster` | the same with the top's own figures, +3.1% and 63.2% |
-| `check-margins-lz_engine` | placed +76.3 ps on `fetch_credit` (margin 80) |
+| `check-margins-lz_engine` | placed +76.3 ps on `fetch_credit` (margin 80); its register stands 64 um from its pin among its fan-in, and a trial that moved it beside the port left pins over the slew limit at FF, so it was not kept |
 | `check-margins-lz_cluster` | after the tree +11.7 ps (margin 40), extracted by the route stage -98.3 ps (margin 25) |
 
 RC correlation and the stage margins are the two flow figures that the hand-over names, with
