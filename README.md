@@ -73,8 +73,9 @@ below its global route, because the global route's estimate read every clock bra
 later than extraction, by different amounts, and so left the west band's launch branches later
 than the capture branches in the north and east. The round's 1,095 threshold swaps brought setup
 to +3.0 ps in its own estimate and +4.6 ps at sign-off. Its detailed routing ended with 48 M2
-spacing markers of the clock rule's double spacing beside the tap buffers, which sign-off, judging
-the LEF's spacing, passes.
+spacing markers beside the clock tap buffers, where the clock rule's double spacing meets the
+rails. Sign-off's routing check holds such nets to the LEF's spacing and finds no violation, and
+its drc passes on the windows that it draws.
 
 The own checks that miss are listed in signoff/pending:
 
