@@ -28,3 +28,7 @@ macro_mw.fakeram_256x128 = 2.5
 [[goal]]
 figure = "die_area_um2"
 max = 14165
+
+[[goal]]
+figure = "bench_max_priming_cycles"
+max = 1040

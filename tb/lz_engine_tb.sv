@@ -370,6 +370,8 @@ module lz_engine_tb;
       if (serial_delivery && meta_primed(line) && first_tail_cycle >= 0 && block < late_from) begin
         int priming = done_cycle - first_tail_cycle - BLOCK_BYTES - LOOKUP_CHAIN;
         $display("block %0d priming bound %0d cycles", block, priming);
+        if (priming > PRIMING_LIMIT)
+          fail($sformatf("block %0d priming bound %0d cycles, over the limit of %0d", block, priming, PRIMING_LIMIT));
         if (priming > priming_worst)
           priming_worst = priming;
       end

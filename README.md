@@ -36,7 +36,7 @@ clone, runs/flow_1.0.rst), unless the row names another run.
 | Release bars | nothing open | SIGNOFF PASS at both levels, 30 checks each | `signoff run --release` |
 | Flat timing across the boundary | met at SS and FF | setup +4.6 ps (boundary +74.2) at SS, hold +6.0 ps (boundary +21.0) at FF | `make check-flat-timing` |
 | Throughput | at least 6.2 bytes a cycle | 6.439 | sign-off's goals, `lz_cluster_tb +test=workload` |
-| Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb`, recorded in runs/signoff.csv |
+| Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb` fails a block over 1,040; sign-off's goal `bench_max_priming_cycles` |
 | Lookup chain | at most 9 cycles | 9, held by an RTL assertion in every run | rtl/lz_engine.sv |
 | Partition cells | about 24,000 | 21,535 synthesized, 24,997 routed (`MATCH_BYTES` = 24) | partition sign-off |
 | Top cells | 14,000 in the sheet, about 25,600 planned from synthesis | 25,592 synthesized, 39,743 after the ECO round | sign-off, eco stage report |
