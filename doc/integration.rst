@@ -1,16 +1,19 @@
 Integration notes
 =================
 
-``lz_cluster`` is placed four times on the accelerator die, one copy for each host queue group.
-Each copy is a hard block of 629.568 x 314.82 um with its eight ``lz_engine`` partitions inside.
-It is signed off as a block at 943 ps at the slow corner (SS, 0.63 V, 100 C) and at the TT and FF
-corners, so the chip places it whole and times it at its ports. Ingress, APB and test enter on the
-west edge, egress leaves from the east edge, and the core clock enters at the south-west corner.
+``lz_cluster`` is placed four times on the accelerator die, one copy for each host queue group. Each
+copy is a hard block of 629.568 x 314.82 um with its eight ``lz_engine`` partitions inside. It is
+built and timed as a block at 943 ps at the slow corner (SS, 0.63 V, 100 C) and at the TT and FF
+corners, so the chip places it whole and times it at its ports. The release is not signed off: the
+``signoff`` command passes it at both levels, but two flow figures that the hand-over requires miss,
+RC correlation before routing and the stage setup margins (Kilkeel-LZC, section Targets and
+results). Ingress, APB and test enter on the west edge, egress leaves from the east edge, and the
+core clock enters at the south-west corner.
 
-The clock, port and sign-off figures below are from the release run of 27673a6 (``make
-signoff`` on a clean clone, SIGNOFF PASS at both levels, runs/flow_1.0.rst). Figures that name
-d0c9c7d are from the signed-off top of that commit (runs/lz_cluster_eco6.rst) and were not
-measured again on the release build.
+The clock, port and sign-off figures below are from the release run of 27673a6 (``make signoff`` on
+a clean clone, SIGNOFF PASS at both levels, runs/flow_1.0.rst). Figures that name d0c9c7d are from
+the top of that commit, which gave SIGNOFF PASS (runs/lz_cluster_eco6.rst), and were not measured
+again on the release build.
 
 
 Outline and layers
@@ -66,7 +69,7 @@ Core clock
 The chip's clock spine drives ``clk`` at x = 29.772 um on the south edge. Inside, a trunk runs
 north to the centre channel and east to the middle of the array, and an H-tree of matched wire
 feeds the eight partition clock pins and the branches of the bands. The block was built and
-signed off with a BUFx4_ASAP7_75t_R driving its clock pin.
+timed at sign-off with a BUFx4_ASAP7_75t_R driving its clock pin.
 
 Insertion delay and skew were measured flat by the project's clock-tree check (``make
 check-clock-tree``) on the release build, with both netlists and sign-off's extracted
@@ -263,7 +266,7 @@ bound the nets to the pins. The mode SDCs keep the specification's driver (BUFx4
 and SPEF rather than the models.
 
 The models' clock-tree arcs give the insertion from the clock pin, rising edge, without derate,
-on the signed-off databases of d0c9c7d (top) and f21ba3f (partition):
+on the databases of d0c9c7d (top) and f21ba3f (partition), which gave SIGNOFF PASS:
 
 =======  ============================================  ==========================
 Corner   ``lz_cluster`` ``clk`` port, engines inside   ``lz_engine`` ``clk`` pin

@@ -23,7 +23,8 @@ Clock         Port       Period    Logic
 ``pclk``      ``pclk``   10 ns     the APB slave, asynchronous to ``clk``
 ============  =========  ========  ===========================================================
 
-In scan shift both clocks run at 10 ns. Every signal that crosses between the two domains is
+In scan shift both clocks run at 10 ns. ``pclk`` may stop while no APB transfer is in progress, or
+stay idle from power-up. The core does not need it to run. Every signal that crosses between the two domains is
 held stable while a synchronized strobe qualifies it, and every crossing path is bounded by one
 core period.
 
@@ -88,7 +89,9 @@ other beats.
 
 Every staging bank is written 128 bits a cycle, so after each beat taken ``s_axis_tready`` is low
 for at least one cycle, and a block takes at least 256 cycles. A block claims a free staging slot
-with its first beat. ``s_axis_tready`` is also held low before the first beat of a block while no
+with its first beat. A partial block holds that slot until it is dropped. The remainder after a
+beat 127 without ``s_axis_tlast`` takes no slot, and is taken whatever the free slots and ``CTRL``
+bit 0. ``s_axis_tready`` is also held low before the first beat of a block while no
 slot is free, while ``CTRL`` bit 0 is 0, and while the core is in reset. A block already begun is
 always taken to its end.
 
@@ -244,13 +247,18 @@ Address    Name            Access  Reset       Meaning
 engine's ``cfg_gate_en``, so 0 keeps all engine clocks running. The other ``CTRL`` bits read 0.
 ``STATUS`` bit 0 is high while any block is in flight, from its first beat on ingress until its
 last beat on egress, and bits 7 to 4 give the number of free staging slots, 12 after a core
-reset. All other ``STATUS`` bits read 0. ``MATCHES`` adds up each engine's ``stat_matches`` for
+reset. A partial block counts as in flight from its first beat to its ``s_axis_tlast``. The
+remainder after a beat 127 without ``s_axis_tlast`` does not. All other ``STATUS`` bits read 0. ``MATCHES`` adds up each engine's ``stat_matches`` for
 every block, compressed or raw. The counters wrap at 2^32. ``CLEAR`` reads 0. An address outside
-the map reads 0, ignores a write, and gives no error. ``apb_paddr`` bits 1 and 0 are ignored.
+the map reads 0, ignores a write, and gives no error. A write to a read-only register is ignored
+and gives no error. ``apb_paddr`` bits 1 and 0 are ignored.
 
 A write to ``CLEAR`` takes precedence over a counter event in the same ``clk`` cycle, which is
 then not counted. A read returns the register as it stood at one ``clk`` edge of the access, so
-whether it includes an event near that edge is free.
+whether it includes an event near that edge is free. Each counter and ``STATUS`` bit 0 takes its
+event into account within four ``clk`` cycles: ``BLOCKS_IN`` and ``DROPPED`` the beat that
+completes or drops the block, ``BYTES_OUT`` each egress beat, and ``BLOCKS_OUT``, ``RAW_BLOCKS``
+and ``MATCHES`` the block's last egress beat.
 
 
 APB transfers
@@ -297,7 +305,8 @@ input delay) and 75% for outputs (707 ps of output delay), with the top's driver
 Port                  Dir  Width  Clock   Meaning
 ====================  ===  =====  ======  ===================================================
 ``clk``               in   1      clk     core clock
-``rst_n``             in   1      clk     synchronous reset, active low, from the top's pipeline
+``rst_n``             in   1      clk     synchronous reset, active low, from the top's pipeline,
+                                          low for at least 32 cycles
 ``lane_a_valid``      in   1      clk     a lane A word for this engine
 ``lane_b_valid``      in   1      clk     a lane B word for this engine
 ``lane_a_data``       in   128    clk     lane A word, byte j on bits 8j+7 to 8j
@@ -316,7 +325,8 @@ Port                  Dir  Width  Clock   Meaning
 ``stat_bytes``        out  13     clk     nbytes, with ``stat_done``
 ``stat_words``        out  9      clk     nwords, with ``stat_done``
 ``stat_matches``      out  12     clk     match tokens in the block, with ``stat_done``
-``stat_busy``         out  1      clk     the engine is not idle
+``stat_busy``         out  1      clk     the engine is not idle, low in reset, high during the
+                                          hash clear
 ``scan_en``           in   1      static  scan shift enable, holds the clock gate open
 ``test_mode``         in   1      static  test mode
 ``scan_in``           in   8      shift   chain inputs, stitched after placement
@@ -350,20 +360,21 @@ the token decision is exactly nine cycles (hash, table read, verify and way sele
 address, window read, align, compare, length, decide). An engine thus turns a primed block round
 in about 1,040 + 4,096 + 20 = 5,156 cycles.
 
-**Completion.** ``stat_done`` rises once every lookup is done and the last token word is written,
-or the buffer has overflowed. ``stat_raw``, ``stat_bytes``, ``stat_words`` and ``stat_matches``
-are valid while ``stat_done`` is high. They and ``stat_done`` hold until the release. While
-``stat_done`` is high the engine may take and prime its next block, but writes no token and
-starts no lookup of it.
+**Completion.** ``stat_done`` rises once every lookup is done and either the last token word has
+been written or the buffer has overflowed. After an overflow, ``stat_bytes`` and ``stat_words``
+count the tokens before the one that overflowed, and ``stat_matches`` counts every match token of
+the block. ``stat_raw``, ``stat_bytes``, ``stat_words`` and ``stat_matches`` are valid while
+``stat_done`` is high. They and ``stat_done`` hold until the release. While ``stat_done`` is high
+the engine may take and prime its next block, but writes no token and starts no lookup of it.
 
 **Drain.** While ``stat_done`` is high and the block is compressed, the merge reads words 0 to
-nwords - 1 with ``drain_read`` and ``drain_addr``, at most one a cycle. A read presented in cycle
-c appears on ``out_valid`` and ``out_data`` in cycle c+3 (pin register, macro read, output
-register). In every other cycle ``out_valid`` and ``out_data`` are zero.
+nwords - 1 in any order with ``drain_read`` and ``drain_addr``, at most one a cycle. A read
+presented in cycle c appears on ``out_valid`` and ``out_data`` in cycle c+3 (pin register, macro
+read, output register). In every other cycle ``out_valid`` and ``out_data`` are zero.
 
-**Release.** When the drain or the raw send of the block is done, the merge pulses
-``drain_release`` for one cycle. ``stat_done`` is low from cycle c+2 for a release presented in
-cycle c, and the engine may write tokens of its next block from then on.
+**Release.** When the drain or the raw send of the block is done, the merge pulses ``drain_release``
+for one cycle, no earlier than the cycle after the last read. ``stat_done`` is low from cycle c+2
+for a release presented in cycle c, and the engine may write tokens of its next block from then on.
 
 **Clock gate.** The engine's clock gate is an ICGx2 or stronger behind a wrapper, with its test
 enable on ``scan_en``. It is open during reset and the hash clear, while a block is in progress,
@@ -425,8 +436,9 @@ design has a synchronous reset. ``rst_n`` passes a two-flop synchronizer on ``cl
 stretcher, whose output register ``core_reset`` is set while the synchronized
 input is low and for 32 ``clk`` cycles after it rises. ``core_reset`` reaches each engine through
 two more register stages (west band, then band) as the engine's ``rst_n``. ``presetn`` passes a
-two-flop synchronizer on ``pclk``. With ``test_mode`` high both synchronizers are bypassed and
-``core_reset`` follows ``rst_n`` through a multiplexer ahead of its register.
+two-flop synchronizer on ``pclk``. With ``test_mode`` high both synchronizers are bypassed, and the
+stretch still holds ``core_reset`` for 32 cycles after ``rst_n`` rises: ``core_reset`` clears at
+edge 33 to 34 and the first ingress beat is taken at edge 34 to 35.
 
 The latencies below count rising edges of the named clock from the first one after the reset
 input changes, taking that edge to sample the new level. When the change comes too close to that

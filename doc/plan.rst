@@ -4,7 +4,7 @@ Design plan
 Kilkeel-LZC is the LZ77 compression cluster of the storage accelerator, one of four on the die.
 It takes 4 KB blocks on a 256-bit AXI4-Stream ingress, compresses them in eight identical engines
 and returns 12-bit-offset LZ77 tokens on a 256-bit AXI4-Stream egress to the entropy coder. It is
-built on ASAP7 and signed off at 943 ps (1.06 GHz) at the slow corner (SS, 0.63 V, 100 C).
+built on ASAP7 for 943 ps (1.06 GHz) at the slow corner (SS, 0.63 V, 100 C).
 
 The design has two levels. The partition ``lz_engine`` holds one engine and is hardened once and
 placed eight times. The top ``lz_cluster`` holds the staging banks, slot allocator, priming
@@ -73,12 +73,11 @@ read it and the merge no longer needs it, which is about one engine turn. At the
 5,156 / 661 = 7.8 slots are in use, and the other four absorb arrival bursts, raw sends and drain
 waits.
 
-The sustained-workload run of the cluster testbench (``lz_cluster_tb +test=workload``) prints
-``FIGURE bytes_per_cycle`` over whole rounds of eight blocks in the steady state, and sign-off
-holds it to at least 6.2. Blocks of one round leave close together, so a window that does not
-span whole rounds overstates the rate. On the RTL the figure is 6.44 bytes a cycle, from the last
-block of round 2 to the last of round 5, on a stream of 40 blocks of which 4 are unprimed.
-Priming measures 1,031 cycles against the 1,040 allowed.
+The requirement is held as the long-run mean of a continuous stream, from the last egress beat of
+block 15 to that of the stream's last block. The sustained-workload run of the cluster testbench
+(``lz_cluster_tb +test=workload``) prints that mean as ``FIGURE bytes_per_cycle``, and sign-off
+holds it to at least 6.2. On the RTL the figure is 6.44 bytes a cycle, on a stream of 40 blocks
+of which 4 are unprimed. Priming measures 1,031 cycles against the 1,040 allowed.
 
 
 Engine
@@ -324,12 +323,12 @@ leaves 943 - 566 = 377 ps inside for an input to reach its pin register and 943 
 for an output register to reach its pin, which registered pins meet easily, and gives the top the
 long part of the lane and return paths.
 
-Every partition input leaves a register in the top's bands: the band's reset register for
-``rst_n``, the gate enable, lane and drain registers for the rest. The earliest arrival is
-therefore the top's distribution at FF, not zero, and the partition's SDC takes it as the minimum
-input delay, so that the hold margin of these paths is bought in the top, where the wire is.
-Flat timing at FF on the signed-off top of d0c9c7d read these earliest arrivals after each copy's
-mean register clock arrival (copies 0, 3, 4 and 7, bit 0 of each bus):
+Every partition input leaves a register in the top's bands: the band's reset register for ``rst_n``,
+the gate enable, lane and drain registers for the rest. The earliest arrival is therefore the top's
+distribution at FF, not zero, and the partition's SDC takes it as the minimum input delay, so that
+the hold margin of these paths is bought in the top, where the wire is. Flat timing at FF on the top
+of d0c9c7d, which gave SIGNOFF PASS, read these earliest arrivals after each copy's mean register
+clock arrival (copies 0, 3, 4 and 7, bit 0 of each bus):
 
 ===========================================  ====================  =====================
 Inputs                                       Earliest at FF        Minimum input delay

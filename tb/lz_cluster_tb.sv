@@ -674,8 +674,8 @@ module lz_cluster_tb;
       fail($sformatf("STATUS %h with blocks in flight", status));
     wait_drained(200000);
 
-    // over whole rounds of eight blocks, because the blocks of one round leave close together
-    last = stream_blocks[0] / 8 * 8 - 1;
+    // the long-run mean of the stream, from the last egress beat of block 15 to that of its last block
+    last = stream_blocks[0] - 1;
     rate = real'((last - window_start) * BLOCK_BYTES) / real'(block_out_cycle[last] - block_out_cycle[window_start]);
     $display("FIGURE bytes_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", last_egress_cycle - first_beat_cycle);

@@ -12,11 +12,12 @@ table, nine-cycle lookup chain, token packer and a 4 KB output buffer) and is ha
 placed eight times. The top `lz_cluster` holds twelve staging banks, the slot allocator, the
 priming arbiter with its two read lanes, the output merge, the APB slave and the resets.
 
-Release `flow-1.0` is commit 27673a6. `make signoff` on a clean clone of it, into an empty build
-folder, gave SIGNOFF PASS at both levels, and `signoff run --release` passed at both
-(runs/flow_1.0.rst). Two flow figures still miss: wire capacitance before routing at both levels,
-and the stage margins of the partition's placement and of the top's tree and route stages. They
-stand in signoff/pending.
+Release `flow-1.0` is commit 27673a6, and it is not signed off. `make signoff` on a clean clone
+of it, into an empty build folder, gave SIGNOFF PASS at both levels, and `signoff run --release`
+passed at both (runs/flow_1.0.rst). Two flow figures that the hand-over requires miss: RC
+correlation before routing (wire capacitance, at both levels) and the stage setup margins (the
+partition's placement, the top's tree and route stages). Their figures are in the targets table
+below, and the misses stand in signoff/pending.
 
 <img src="runs/flow_1.0_lz_cluster.png" width="640" alt="routed lz_cluster">
 
@@ -63,28 +64,30 @@ is about 25,600 cells (Design plan, section Sizes).
 
 ## Status
 
-Both levels are signed off at 27673a6, the release commit, and the hand-off views are built from
-its databases by `make handoff`. The run took 4.6 hours at 14 threads. The partition's databases
-are byte for byte those of its earlier build at 37c6209. The top is the first build with the
-route stage's clock rule at the minimum width and its long vertical runs on M7.
+Both levels gave SIGNOFF PASS at 27673a6, the release commit, and the hand-off views are built from
+its databases by `make handoff`. The project's own checks (`make -k checks`) ended with exit status
+2 on the four rows of signoff/pending, which hold the two flow figures that miss. The run took 4.6
+hours at 14 threads. The partition's databases are byte for byte those of its earlier build at
+37c6209. The top is the first build with the route stage's clock rule at the minimum width and its
+long vertical runs on M7.
 
-The top closes only through its ECO round. The route stage's extraction read -98.3 ps, 113 ps
-below its global route, because the global route's estimate read every clock branch 50 to 120 ps
-later than extraction, by different amounts, and so left the west band's launch branches later
-than the capture branches in the north and east. The round's 1,095 threshold swaps brought setup
-to +3.0 ps in its own estimate and +4.6 ps at sign-off. Its detailed routing ended with 48 M2
-spacing markers beside the clock tap buffers, where the clock rule's double spacing meets the
-rails. Sign-off's routing check holds such nets to the LEF's spacing and finds no violation, and
-its drc passes on the windows that it draws.
+The top closes only through its ECO round. The route stage's extraction read 113 ps below its
+global route, because the global route's estimate read every clock branch 50 to 120 ps later than
+extraction, by different amounts, and so left the west band's launch branches later than the
+capture branches in the north and east. The round's 1,095 threshold swaps brought setup to +3.0 ps
+in its own estimate and +4.6 ps at sign-off. Its detailed routing ended with 48 M2 spacing markers
+beside the clock tap buffers, where the clock rule's double spacing meets the rails. Sign-off's
+routing check holds such nets to the LEF's spacing and finds no violation, and its drc passes on
+the windows that it draws.
 
-The own checks that miss are listed in signoff/pending:
+The own checks that miss are listed in signoff/pending, with their figures in the targets table:
 
 | Check | Miss |
 | --- | --- |
-| `check-rc-lz_engine` | the global-route estimate of wire C reads +2.0% in the mean but 62.0% of nets within 15%, against 90% |
-| `check-rc-lz_cluster` | the same with the top's own figures, +3.1% and 63.2% |
-| `check-margins-lz_engine` | placed +76.3 ps on `fetch_credit` (margin 80); its register stands 64 um from its pin among its fan-in, and a trial that moved it beside the port left pins over the slew limit at FF, so it was not kept |
-| `check-margins-lz_cluster` | after the tree +11.7 ps (margin 40), extracted by the route stage -98.3 ps (margin 25) |
+| `check-rc-lz_engine` | the global-route estimate of wire C meets the mean but has too few nets within 15% |
+| `check-rc-lz_cluster` | the same on the top, with its own figures |
+| `check-margins-lz_engine` | the placement margin on `fetch_credit`; its register stands 64 um from its pin among its fan-in, and a trial that moved it beside the port left pins over the slew limit at FF, so it was not kept |
+| `check-margins-lz_cluster` | the tree stage's margin (hold cells behind the input ports) and the route stage's extracted margin (the clock estimate above) |
 
 RC correlation and the stage margins are the two flow figures that the hand-over names, with
 sign-off at both levels, as its condition of done. After three attempts each, the RC misses stand
@@ -99,8 +102,8 @@ its reason from sign-off's rtl check. The history of the builds is in runs/runs.
   them (`lane_a_data[117]` to `merge.tap_data_in[117]`, +4.6 ps). A register stage, or placement
   nearer the middle, would remove them.
 - Setup reads far worse extracted than at global route: -57.0 against -162.0 ps at 603d74d with
-  the partition's wire RC, +6.9 against -83.0 ps at 717185e with the top's own, and +14.8
-  against -98.3 ps in the release. In the release the cause is the clock. With the clock rule at
+  the partition's wire RC, +6.9 against -83.0 ps at 717185e with the top's own, and in the
+  release (Status). In the release the cause is the clock. With the clock rule at
   the minimum width, the global route's estimate reads every branch 50 to 120 ps later than
   extraction, by a different amount on each, so the balance done on the estimate leaves the west
   band's launch branches 30 to 60 ps later than the capture branches once extracted
@@ -162,8 +165,8 @@ its reason from sign-off's rtl check. The history of the builds is in runs/runs.
   only, gate-level runs not made). The cluster bench has 12 runs, the most that sign-off takes.
 - The partition's `rst_n` input still carries one hold delay cell after its minimum input delay
   of 30 ps, and the top's input ports carry two HB4xp67 each after the tree stage, which set the
-  top's tree margin (+11.7 ps in the release). Flat timing across the boundary passes in the
-  release with no hand-set figure in the flow (+74.2 ps setup at SS, +21.0 ps hold at FF).
+  top's tree margin. Flat timing across the boundary passes in the release with no hand-set figure
+  in the flow (+74.2 ps setup at SS, +21.0 ps hold at FF).
 - `test_mode` and `scan_en` are never high in the functional bench runs. Shift is covered only by
   the scan shift check.
 - CI's early run of the top reads no engine Liberty, so paths into and out of the engines are
