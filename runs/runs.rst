@@ -778,6 +778,16 @@ Area is standard cells, taps and macros over the core.
      - 0 (routing and DRC pass)
      - 39,743
      -
+   * - lz_engine
+     - 811f053 (flow of flow-1.0, priming goal added)
+     - final, sign-off run (SIGNOFF PASS; recorded figures as in the release)
+     - +34.4
+     - 0
+     - +9.7
+     - 0
+     - 0 (routing and DRC pass)
+     - 24,997
+     - 52.8% of the core
 
 Records:
 
@@ -846,6 +856,8 @@ Records:
   folder (SIGNOFF PASS at both levels), the release runs, the own checks, the clock estimate
   against extraction at the top's route stage, and the layout pictures flow_1.0_lz_cluster.png and
   flow_1.0_lz_engine.png.
+* lz_engine_priming.rst: the priming limit held by the partition bench and the locked goal, the
+  faults that show both failing, and the partition rebuilt and signed off with them.
 
 
 History of builds
@@ -860,6 +872,11 @@ lz_cluster_route7.png, that of 16f3458 in lz_cluster_route6.png, that of 51499a2
 lz_cluster_route5.png, that of 65861ce in lz_cluster_route3.png and that of 9d259f1 in
 lz_cluster_route.png. The tree stage is in lz_cluster_cts.png, the placement at de0d21e in
 lz_cluster_place.png, and the routed partition in lz_engine_route.png.
+
+**lz_engine with the priming goal** (lz_engine_priming.rst). Built from an empty build folder by
+``make LEVEL=lz_engine gds`` and ``VIEW_SOURCE=final views`` at 14 threads, then signed off with
+the goal ``bench_max_priming_cycles`` and the fault row ``priming_slowed``: SIGNOFF PASS (+34.4 /
++9.7 ps), every recorded figure as in the release. The top was not rebuilt.
 
 **Release flow-1.0, make signoff on a clean clone of 27673a6** (flow_1.0.rst). The target built
 both levels from an empty build folder at 14 threads in 4.6 hours, with the partition's sign-off

@@ -113,13 +113,7 @@ command = "make check-cells-lz_engine"
 says = "1 not named hold* by hold repair"
 needs = ["build/lz_engine/final.v", "build/lz_engine/synth.v"]
 
-# the priming limit of 1,040 cycles, held by the bench and by the locked goal on its worst figure
 [[fault]]
 name = "priming_slowed"
 patch = "checks/faults/slow_priming.patch"
 fails = "bench:run/test=primed"
-
-[[fault]]
-name = "priming_slowed_unchecked"
-patch = "checks/faults/slow_priming_unchecked.patch"
-fails = "goals:bench_max_priming_cycles"

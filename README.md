@@ -173,6 +173,8 @@ its reason from sign-off's rtl check. The history of the builds is in runs/runs.
   judged only at placement.
 - The stage margin check reads the sign-off report, so it cannot be a fault row of the sign-off
   run that writes the report. It was seen failing on a bad input by hand only.
+- The faults check takes no row on a goal, so the priming goal was seen failing on a slowed copy
+  (checks/faults/slow_priming_unchecked.patch) by hand only (runs/lz_engine_priming.rst).
 - The clock cell lists that the technology set-up writes are read by no stage. The rule on clock
   cells is held by the tree's buffer settings and by the cell-use check.
 
