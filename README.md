@@ -145,7 +145,9 @@ its reason from sign-off's rtl check. The history of the builds is in runs/runs.
   since the solver draws each partition's current from one M7 strap.
 - `make signoff` from an empty build folder takes 4.6 hours at 14 threads (release run), 2.2 of
   them in the top's route stage and 1.1 in its ECO round. It has run from an empty folder twice,
-  at f3559f8 and at the release.
+  at f3559f8 and at the release. On a machine of 15 cores at 2.0 GHz the partition's route stage
+  took 1,679 s at the same thread count against 729 s in the release run
+  (runs/lz_engine_priming.rst), so the whole target would take about ten hours there.
 - The core reset synchronizer and stretcher stand in the centre channel, not the west band, so
   that the stretcher's next state reaches the ingress and the egress in one cycle. They and a few
   other registers there have a clock branch of their own.
