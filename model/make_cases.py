@@ -213,6 +213,9 @@ def streams():
                                 ("log", False), ("text", True), ("log", False)]).blocks
     result["reset_after"] = replay(8, after)
 
+    # random blocks that all leave raw, each primed with the one before
+    result["raw"] = make_stream(8, 8, [("random", index == 0) for index in range(40)])
+
     # raw blocks on every engine, then unprimed blocks that open with a run
     rounds = [("random", index == 0) for index in range(8)]
     rounds += [("zero" if index % 2 else "periodic1", True) for index in range(8)]

@@ -123,3 +123,14 @@ build = "python3 checks/faults/plant.py register_data build/lz_cluster/synth.v '
 command = "make check-reset-lz_cluster"
 says = "FAIL m_axis_tvalid: unknown"
 needs = ["build/lz_cluster/synth.v", "build/lz_engine/synth.v"]
+
+# the cluster bench, each failing on one planted RTL fault
+[[fault]]
+name = "lane_a_idle"
+patch = "checks/faults/lane_a_idle.patch"
+fails = "bench:run/test=burst"
+
+[[fault]]
+name = "dropped_unreset"
+patch = "checks/faults/dropped_unreset.patch"
+fails = "bench:run/test=partial"

@@ -28,6 +28,9 @@ module lz_cluster_tb;
   localparam int APB_EDGES = 7;
   localparam int ROUNDS_START_EDGE = 400;
 
+  // the sustained rate that the specification requires, bytes a cycle
+  localparam real MIN_BYTES_PER_CYCLE = 6.2;
+
   localparam int BLOCK_ITEM = 0;
   localparam int OPEN_BLOCK_ITEM = 1;
   localparam int JUNK_ITEM = 2;
@@ -659,10 +662,16 @@ module lz_cluster_tb;
       $finish;
     end
 
+  // the long-run mean of a drained stream, from the last egress beat of block 15 to that of its
+  // last block; the specification requires at least 6.2 bytes a cycle
+  function automatic real stream_rate();
+    int window_start = 15;
+    int last = stream_blocks[0] - 1;
+    return real'((last - window_start) * BLOCK_BYTES) / real'(block_out_cycle[last] - block_out_cycle[window_start]);
+  endfunction
+
   // runs
   task automatic run_workload();
-    int window_start = 15;
-    int last;
     real rate;
     logic [31:0] status;
     load_stream(0, "workload");
@@ -673,12 +682,11 @@ module lz_cluster_tb;
     if (status[0] !== 1'b1 || status[31:8] !== '0)
       fail($sformatf("STATUS %h with blocks in flight", status));
     wait_drained(200000);
-
-    // the long-run mean of the stream, from the last egress beat of block 15 to that of its last block
-    last = stream_blocks[0] - 1;
-    rate = real'((last - window_start) * BLOCK_BYTES) / real'(block_out_cycle[last] - block_out_cycle[window_start]);
+    rate = stream_rate();
     $display("FIGURE bytes_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", last_egress_cycle - first_beat_cycle);
+    if (rate < MIN_BYTES_PER_CYCLE)
+      fail($sformatf("workload stream at %0.3f bytes a cycle, below %0.1f", rate, MIN_BYTES_PER_CYCLE));
     check_statistics();
   endtask
 
@@ -863,6 +871,29 @@ module lz_cluster_tb;
     if (dropped != 4)
       fail($sformatf("%0d partial blocks seen by the bench, expected 4", dropped));
     check_statistics();
+
+    // A core reset clears every statistic, whichever cycle it meets a dropped block in. Each trial
+    // sends a four-beat partial block and pulls rst_n low a cycle later than the trial before,
+    // from the cycle after its first beat is taken, so that across the trials the reset meets
+    // the drop before, during and after the ingress counts it. A last beat still waiting at the
+    // reset is sent after it and counted then.
+    ingress_idle_percent = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int beats_before = ingress_beats;
+      send_junk(4);
+      while (ingress_beats < beats_before + 1)
+        @(negedge clk);
+      repeat (trial)
+        @(negedge clk);
+      core_reset(8, -1);
+      while (cycle < rise_cycle + RESET_CLEAR_EDGE - 1)
+        @(posedge clk);
+      repeat (APB_CLEAR_EDGES - 1)
+        @(posedge pclk);
+      wait_drained(2000);
+      $display("reset trial %0d: %0d partial blocks after the reset", trial, dropped);
+      check_statistics();
+    end
   endtask
 
   task automatic run_burst();
@@ -895,6 +926,22 @@ module lz_cluster_tb;
     send_blocks(0, 20, 8);
     wait_drained(100000);
     check_statistics();
+
+    // A stream of random blocks that all leave raw crosses the lanes three times a block, as its
+    // own block, as the next block's tail and as the raw send: 19.1 bytes a cycle at the required
+    // rate, more than one lane carries. The stream opens with first set, so its block 0 is not
+    // primed with the block before it.
+    begin
+      real rate;
+      load_stream(0, "raw");
+      send_blocks(0, 0, stream_blocks[0]);
+      wait_drained(200000);
+      rate = stream_rate();
+      $display("raw stream at %0.3f bytes a cycle", rate);
+      if (rate < MIN_BYTES_PER_CYCLE)
+        fail($sformatf("raw stream at %0.3f bytes a cycle, below %0.1f", rate, MIN_BYTES_PER_CYCLE));
+      check_statistics();
+    end
   endtask
 
   // Each engine takes a raw block, then an unprimed block that reaches it idle. The rounds run
