@@ -75,9 +75,13 @@ waits.
 
 The requirement is held as the long-run mean of a continuous stream, from the last egress beat of
 block 15 to that of the stream's last block. The sustained-workload run of the cluster testbench
-(``lz_cluster_tb +test=workload``) prints that mean as ``FIGURE bytes_per_cycle``, and sign-off
-holds it to at least 6.2. On the RTL the figure is 6.44 bytes a cycle, on a stream of 40 blocks
-of which 4 are unprimed. Priming measures 1,031 cycles against the 1,040 allowed.
+(``lz_cluster_tb +test=workload``) prints that mean as ``FIGURE bytes_per_cycle``, fails below
+6.2, and sign-off's goal holds it to at least 6.2 as well. On the RTL the figure is 6.44 bytes a
+cycle, on a stream of 40 blocks of which 4 are unprimed. Priming measures 1,031 cycles against
+the 1,040 allowed. The burst run (``lz_cluster_tb +test=burst``) ends with a stream of 40 random
+blocks that all leave raw, so that every block crosses the lanes three times. It prints the same
+mean, 6.51 bytes a cycle on the RTL, and fails below 6.2. One lane alone carries 16 bytes a cycle,
+less than the 19.1 that such a stream needs at the required rate.
 
 
 Engine

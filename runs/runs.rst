@@ -858,6 +858,9 @@ Records:
   flow_1.0_lz_engine.png.
 * lz_engine_priming.rst: the priming limit held by the partition bench and the locked goal, the
   faults that show both failing, and the partition rebuilt and signed off with them.
+* lz_cluster_bench_faults.rst: two faults of the top that the cluster bench missed (lane A
+  issuing nothing, the ingress drop strobe without reset), the throughput floor in the bench, the
+  stream of raw blocks and the core resets around a dropped block that now catch them.
 
 
 History of builds

@@ -36,7 +36,7 @@ clone, runs/flow_1.0.rst), unless the row names another run.
 | Core clock, top | 943 ps at SS | SIGNOFF PASS, setup +4.6 ps at SS, hold +6.0 ps at FF | sign-off, recorded in runs/signoff.csv |
 | Release bars | nothing open | SIGNOFF PASS at both levels, 30 checks each | `signoff run --release` |
 | Flat timing across the boundary | met at SS and FF | setup +4.6 ps (boundary +74.2) at SS, hold +6.0 ps (boundary +21.0) at FF | `make check-flat-timing` |
-| Throughput | at least 6.2 bytes a cycle | 6.439 | sign-off's goals, `lz_cluster_tb +test=workload` |
+| Throughput | at least 6.2 bytes a cycle | 6.439; 6.508 on a stream of raw blocks (runs/lz_cluster_bench_faults.rst) | sign-off's goals; `lz_cluster_tb +test=workload` and `+test=burst` fail below 6.2 |
 | Priming, first tail word to first lookup | at most 1,040 cycles | 1,031 | `lz_engine_tb` fails a block over 1,040; sign-off's goal `bench_max_priming_cycles` |
 | Lookup chain | at most 9 cycles | 9, held by an RTL assertion in every run | rtl/lz_engine.sv |
 | Partition cells | about 24,000 | 21,535 synthesized, 24,997 routed (`MATCH_BYTES` = 24) | partition sign-off |
@@ -165,6 +165,14 @@ its reason from sign-off's rtl check. The history of the builds is in runs/runs.
   block phases, and the cluster's `rounds` run compares every egress cycle with the engine clocks
   gated and running, which kills it (runs/lz_cluster_mutants.rst; bench, coverage and mutants
   only, gate-level runs not made). The cluster bench has 12 runs, the most that sign-off takes.
+- Two faults of the top passed every CI test at 3f62ea8: lane A never issuing a read (the
+  workload fell to 6.195 bytes a cycle, which only sign-off's goal judged) and the ingress drop
+  strobe without its reset (a core reset at one edge left `DROPPED` at 1). The workload run now
+  fails below 6.2, the burst run ends with a stream of raw blocks held to 6.2, and the partial
+  run resets the core at eight edges around a dropped block. Fault rows `lane_a_idle` and
+  `dropped_unreset` plant both (runs/lz_cluster_bench_faults.rst). These runs postdate the
+  release's sign-off and have run at gate level on the synthesized netlists only. A fault that
+  slowed lane A less would still pass: the two means stand 3.9% and 5.0% above 6.2.
 - The partition's `rst_n` input still carries one hold delay cell after its minimum input delay
   of 30 ps, and the top's input ports carry two HB4xp67 each after the tree stage, which set the
   top's tree margin. Flat timing across the boundary passes in the release with no hand-set figure
